@@ -6,7 +6,7 @@ module ntx_clock_gate (
   output logic gated_clk
 );
 
-  sky130_fd_sc_hd__sdlclkp_4 cell (
+  sky130_fd_sc_hd__sdlclkp_4 gate (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (test_enable),
