@@ -273,6 +273,17 @@ from the core when its header must leave is answered TIMEOUT; it was either not
 performed or was performed and its answer lost to a core reset. The packet
 format and status codes are in the interface document.
 
+The core must acknowledge within 8 ring cycles of the request, which a register
+access does in about 4 core cycles and a table access in about 6. Requests are
+accepted at least 6 ring cycles apart, header to header, so in a stream of
+back-to-back packets to this node every other one is answered BUSY. Once the
+ring side sees the core in reset it drops its request, and the answer is
+TIMEOUT, even where an acknowledge had already arrived, because that
+acknowledge can belong to a table write that the reset cancelled. A header
+that arrives in the first clk_ring cycle after rst_ring_n is released is
+dropped, because the release takes two flops; a header one cycle later is
+answered.
+
 Resets
 ------
 
