@@ -18,7 +18,7 @@ model-test:
 
 # BENCH AT OTHER MAC_UNITS
 bench-units:
-	scripts/bench_units.sh 2 3 5 6
+	scripts/bench_units.sh 3 4 5 6
 
 # CI
 signoff-ci:

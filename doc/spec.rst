@@ -26,7 +26,7 @@ shift mode                    both clocks at 20 MHz, scan_enable = 1, test_mode 
 setup corner                  ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty
 hold corners                  ss and ff, 50 ps uncertainty
 macro derate                  10% on the macros, which have a typical view only
-MAC_UNITS                     4 by default, 2 to 6 accepted
+MAC_UNITS                     2 (set by the first synthesis), 2 to 6 accepted
 signal layers                 met1 to met4, power grid on met4 and met5
 static IR drop                at most 3% per rail, 6 mW per active macro
 carrier latency               D + at most 8 cycles

@@ -1,6 +1,6 @@
 // OFDM transmit notching and windowing block with its register ring node.
 module cluny_ntx #(
-  parameter int MAC_UNITS = 4
+  parameter int MAC_UNITS = 2
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -19,7 +19,7 @@ failed=0
 for count in "${units[@]}"; do
   folder=$root/u$count
   mkdir -p "$folder"
-  sed "s/parameter int MAC_UNITS = 4/parameter int MAC_UNITS = $count/" rtl/cluny_ntx.sv > "$folder/cluny_ntx.sv"
+  sed -E "s/parameter int MAC_UNITS = [0-9]+/parameter int MAC_UNITS = $count/" rtl/cluny_ntx.sv > "$folder/cluny_ntx.sv"
   if ! grep -q "MAC_UNITS = $count" "$folder/cluny_ntx.sv"; then
     echo "MAC_UNITS default not found in rtl/cluny_ntx.sv"
     exit 1
