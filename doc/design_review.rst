@@ -98,8 +98,8 @@ case, and the plan and the specification now carry its fix.
      - high
      - That one beat is held in the input buffer, does not count against idle,
        and is processed once enable is set again, with the new configuration.
-     - bench run ``idle`` and ``workload`` (back-to-back frames with enable
-       cleared)
+     - bench run ``idle`` (back-to-back frames with enable cleared, cases
+       ``back_to_back_a`` and ``back_to_back_b``)
    * - C2
      - rst_ring_n asserts just before a clk_ring edge while a busy answer is
        being formed. The held registers' load enable changes asynchronously, so

@@ -27,7 +27,7 @@ TONE_GAINS = [64, 51, 40, 32, 25, 20, 16, 144]
 
 class Case:
     def __init__(self, name, mac_units, depth, rolloff, writes, map_beats, sample_beats, frames,
-                 expected_status, no_backpressure=False, zeroed=()):
+                 expected_status, no_backpressure=False, zeroed=(), next_frame_beats=()):
         self.name = name
         self.mac_units = mac_units
         self.depth = depth
@@ -39,6 +39,7 @@ class Case:
         self.expected_status = expected_status
         self.no_backpressure = no_backpressure
         self.zeroed = sorted(zeroed)
+        self.next_frame_beats = list(next_frame_beats)
 
 
 # CONFIGURATION
@@ -281,25 +282,38 @@ def boundary_case(mac_units):
 
 
 def overrun_case(mac_units):
-    # Two and three units move the last notch one carrier up, so the first notch of the second symbol
-    # overruns. Four to six units cannot break the cyclic rule, so a notch of the middle run moves
-    # one carrier down instead.
+    # Notch 1 starts one carrier short of the spacing after notch 0, so it overruns in every symbol. Two and
+    # three units also move the last notch one carrier up, so the first notch of the second symbol overruns.
+    # Four to six units cannot break the cyclic rule, so notch 15 moves one carrier down instead.
     rng = random.Random(f"overrun{mac_units}")
     notches = boundary_notches(random.Random(f"notches{mac_units}"), mac_units)
-    if model.notch_spacing(mac_units) > 18:
+    spacing = model.notch_spacing(mac_units)
+    lower, upper = notches[1]
+    shift = upper - (model.notch_start(*notches[0]) + spacing - 1 - 8)
+    notches[1] = (lower - shift, upper - shift)
+    assert notches[1][0] > notches[0][1]
+    zeroed = [(0, symbol, 1) for symbol in range(2)]
+    if spacing > 18:
         lower, upper = notches[-1]
         notches[-1] = (lower + 1, upper + 1)
-        symbols = 2
-        zeroed = [(0, 1, 0)]
+        zeroed.append((0, 1, 0))
     else:
         lower, upper = notches[15]
         notches[15] = (lower - 1, upper - 1)
-        symbols = 1
-        zeroed = [(0, 0, 15)]
-    depth = legal_depth(notches, mac_units) + 8
+        zeroed += [(0, symbol, 15) for symbol in range(2)]
+
+    # The last notch's lower edge leaves the delay buffer well into the next symbol, so the first symbol's
+    # result for it still waits in the store when the second symbol's overrun results are written.
+    depth = 128
+    assert depth >= legal_depth(notches, mac_units)
+    last_lower, last_upper = notches[-1]
+    assert last_upper >= 4077
+    written = model.notch_start(*notches[1]) // 2 + model.notch_cycles(mac_units) + model.PIPELINE_DEPTH
+    assert last_lower // 2 + depth - model.SYMBOL_BEATS > written + 16
+
     writes = configuration(depth, 4, notches, tone_mask(rng, notches, 0, 4095), TONE_GAINS,
                            [notch_coefficients(rng) for _ in notches])
-    return Case(f"overrun_u{mac_units}", mac_units, depth, 4, writes, mapper_frame(rng, symbols),
+    return Case(f"overrun_u{mac_units}", mac_units, depth, 4, writes, mapper_frame(rng, 2),
                 sample_frame(rng, 1, 4), 1, model.STATUS_OVERRUN, zeroed=zeroed)
 
 
@@ -339,13 +353,44 @@ def ring_case():
     return Case("ring", 0, depth, 4, writes, mapper_frame(rng, 1), sample_frame(rng, 1, 8), 1, 0)
 
 
+def back_to_back_cases():
+    # Frame B follows frame A with no gap, so its first beat is held while CTRL.enable is clear, and the
+    # mapper keeps offering its second beat. Case A's mapper file ends with these two beats, which its own
+    # outcome leaves out. B's configuration differs from A's in every field, and B uses carriers 0 and 1,
+    # which A masks, so a held beat processed with A's configuration would show at the IFFT port.
+    rng = random.Random("back_to_back")
+    notches_a = [(500, 530), (2900, 2960)]
+    writes_a = configuration(64, 16, notches_a, tone_mask(rng, notches_a), TONE_GAINS,
+                             [notch_coefficients(rng) for _ in notches_a])
+    notches_b = [(8, 20), (1300, 1340), (3000, 3003)]
+    gains_b = [80, 72, 64, 56, 48, 40, 32, 160]
+    writes_b = configuration(100, 6, notches_b, tone_mask(rng, notches_b, 0, 4095), gains_b,
+                             [notch_coefficients(rng) for _ in notches_b])
+    assert 100 >= legal_depth(notches_b, 2)
+    map_a = mapper_frame(rng, 1)
+    map_b = mapper_frame(rng, 1)
+    case_a = Case("back_to_back_a", 0, 64, 16, writes_a, map_a, sample_frame(rng, 1, 32), 1, 0,
+                  next_frame_beats=map_b[:2])
+    case_b = Case("back_to_back_b", 0, 100, 6, writes_b, map_b, sample_frame(rng, 1, 12), 1, 0)
+    return [case_a, case_b]
+
+
+def long_guard_case():
+    # A guard above 2,047 beats uses bit 11 of ifft_sample_guard.
+    rng = random.Random("long_guard")
+    notches = [(1200, 1210)]
+    depth = legal_depth(notches, 2)
+    writes = configuration(depth, 2, notches, tone_mask(rng, notches), TONE_GAINS, [notch_coefficients(rng)])
+    return Case("long_guard", 0, depth, 2, writes, mapper_frame(rng, 1), sample_frame(rng, 2, 2100), 1, 0)
+
+
 def all_cases():
     cases = [workload_case(), stalls_case(), depth1_case(), depth256_case()]
-    cases += [rolloff_case(0, 8), rolloff_case(1, 1), rolloff_case(2, 6)]
+    cases += [rolloff_case(0, 8), rolloff_case(1, 1), rolloff_case(2, 6), long_guard_case()]
     cases.append(framing_case())
     for mac_units in ALL_UNITS:
         cases += [overrun_case(mac_units), late_case(mac_units), boundary_case(mac_units)]
-    cases += [idle_case(), ring_case()]
+    cases += [idle_case(), ring_case()] + back_to_back_cases()
     return cases
 
 
@@ -407,7 +452,7 @@ def write_case(case, result):
 
     meta = [
         ("config writes", len(case.writes)),
-        ("mapper beats", len(case.map_beats)),
+        ("mapper beats", len(case.map_beats) + len(case.next_frame_beats)),
         ("expected carrier beats", len(result.carrier_beats)),
         ("sample beats", len(case.sample_beats)),
         ("expected AFE beats", len(result.afe_beats)),
@@ -427,7 +472,7 @@ def write_case(case, result):
     write_words(folder / "config.hex", "{address[15:0], data[31:0]}",
                 [address << 32 | data for address, data in case.writes], 12)
     write_words(folder / "map.hex", "{2'b0, last, first, data[27:0]}",
-                [last << 29 | first << 28 | data for first, last, data in case.map_beats], 8)
+                [last << 29 | first << 28 | data for first, last, data in case.map_beats + case.next_frame_beats], 8)
     write_words(folder / "carriers.hex", "{2'b0, last, first, data[47:0]}",
                 [last << 49 | first << 48 | data for first, last, data in result.carrier_beats], 13)
     write_words(folder / "samples.hex", "{2'b0, final, first, guard[11:0], data[63:0]}",

@@ -102,6 +102,15 @@ check("first symbol adds zero", model.unpack_afe_data(window.beats[0][1])[0], (1
 head = model.unpack_afe_data(window.beats[2048][1])
 check("overlap of one sample sums back", all(abs(value - model.middle_output(-3000)) <= 1 for value in head), True)
 
+registers.write(model.ROLLOFF, 2)
+registers.write(model.RAMP_STEP, model.ramp_step_for(2))
+long_symbol = [400] * (2048 + 2100)
+long_beats = sample_symbol(long_symbol, 2100, False) + sample_symbol(long_symbol, 2100, True)
+window = model.run_window_path(registers, long_beats)
+check("beats with a guard of 2100", len(window.beats), 2 * (2048 + 2100) - 2)
+check("afe_last with a guard of 2100", [index for index, (last, _) in enumerate(window.beats) if last],
+      [2 * (2048 + 2100) - 3])
+
 
 # SPACING AND DEPTH RULES
 

@@ -199,7 +199,10 @@ module cluny_ntx_tb;
   // CORE RESET CHECKS
   bit core_reset_applied = 0;
   bit ring_reset_applied = 0;
-  bit enable_off = 1;                           // CTRL.enable is 0 and no frame is open
+  bit enable_off = 1;                           // CTRL.enable is 0
+  bit enable_frame_pending = 0;                 // the frame in progress when enable was cleared has not ended
+  int enable_quiet_cycle = 0;                   // from here on map_ready must stay low
+  int enable_accepts = 0;
   int enable_errors = 0;
 
   always @(posedge clk_core) begin
@@ -214,7 +217,7 @@ module cluny_ntx_tb;
       if (afe_valid !== 1'b0)
         fail("afe_valid is not low while rst_core_n is asserted");
     end else if (core_reset_applied) begin
-      if (enable_off && map_ready === 1'b1) begin
+      if (enable_off && !enable_frame_pending && core_cycle > enable_quiet_cycle && map_ready === 1'b1) begin
         enable_errors++;
         if (enable_errors <= 4)
           fail("map_ready is high while CTRL.enable is 0 between frames");
@@ -228,10 +231,27 @@ module cluny_ntx_tb;
     end
   end
 
+  // MAPPER ACCEPTANCE LIMITS
+  // One beat can be taken after map_last or an early map_first before
+  // map_ready falls. The beat after it waits for the pad and drain beats,
+  // which the block makes at most one a cycle, and map_ready stays low
+  // from the second cycle until then.
+  localparam int MAX_FRAMES = 64;
+  int map_hold_beats [0:MAX_BEATS-1];           // pad and drain beats that taking this beat starts
+  int frame_last_index [0:MAX_FRAMES-1];        // mapper beat with each frame's map_last
+  int map_hold_waiting = -1;
+  int map_hold_release = 0;
+  int map_hold_start = 0;
+  int map_low_from = 0;                         // map_ready is low at the edges from here
+  int map_low_until = -1;                       // to here
+  int map_low_errors = 0;
+  bit map_frame_open = 0;
+
   // MAPPER END
   int map_case = 0;
   bit map_halted = 1;
   int map_index = 0;
+  int map_first_index = 0;                      // beats before it were taken in an earlier case
   int map_stall = 0;
   int unsigned map_random = 11;
   int map_last_cycle = 0;
@@ -243,20 +263,36 @@ module cluny_ntx_tb;
     if (map_case != case_id) begin
       map_case = case_id;
       map_halted = 0;
-      map_index = 0;
+      map_index = map_first_index;
       map_stall = 0;
+      map_hold_waiting = -1;
+      map_low_until = -1;
       map_valid <= 1'b0;
     end else if (!rst_core_n) begin
       map_halted = 1;
+      map_low_until = -1;
       map_valid <= 1'b0;
     end else if (map_halted || case_id == stopped_case_id) begin
       map_valid <= 1'b0;
     end else begin
       next = map_index;
+      if (core_cycle >= map_low_from && core_cycle <= map_low_until && map_ready !== 1'b0) begin
+        map_low_errors++;
+        if (map_low_errors <= 4)
+          fail($sformatf("case %s map_ready is high %0d cycles after mapper beat %0d, during its %0d pad and drain beats",
+                         case_name, core_cycle - map_accept_cycle[map_hold_start], map_hold_start,
+                         map_hold_beats[map_hold_start]));
+      end
       if (map_valid && map_ready === 1'b1) begin
         map_accept_cycle[map_index] = core_cycle;
         map_last_cycle = core_cycle;
+        check_map_acceptance(map_index);
         next = map_index + 1;
+
+        // A gap after a beat that starts a pad or drain leaves the port with
+        // room, so map_ready must fall on its own.
+        if (map_hold_beats[map_index] > 0 && stall_percent > 0)
+          map_stall = 3;
       end
       map_index = next;
       stall = 0;
@@ -282,6 +318,43 @@ module cluny_ntx_tb;
       end
     end
   end
+
+  function automatic void check_map_acceptance(input int index);
+    if (index == map_hold_waiting && core_cycle < map_hold_release)
+      fail($sformatf("case %s mapper beat %0d taken %0d cycles after beat %0d, which starts %0d pad and drain beats",
+                     case_name, index, core_cycle - map_accept_cycle[map_hold_start], map_hold_start,
+                     map_hold_beats[map_hold_start]));
+    if (map_hold_beats[index] > 0) begin
+      map_hold_waiting = index + 2;
+      map_hold_release = core_cycle + map_hold_beats[index];
+      map_hold_start = index;
+      map_low_from = core_cycle + 2;
+      map_low_until = core_cycle + map_hold_beats[index] - 1;
+    end
+
+    if (enable_off && !enable_frame_pending) begin
+      enable_accepts++;
+      if (enable_accepts > 1)
+        fail($sformatf("case %s mapper beat %0d taken while CTRL.enable is 0 after the frame boundary", case_name,
+                       index));
+    end
+    if (map_beat[index][29]) begin
+      map_frame_open = 0;
+      if (enable_off && enable_frame_pending) begin
+        enable_frame_pending = 0;
+        enable_quiet_cycle = core_cycle + 3;
+      end
+    end else begin
+      map_frame_open = 1;
+    end
+  endfunction
+
+  function automatic void note_enable_cleared();
+    enable_off = 1;
+    enable_frame_pending = map_frame_open;
+    enable_quiet_cycle = core_cycle;
+    enable_accepts = 0;
+  endfunction
 
   // IFFT MODEL, CARRIER SIDE
   int carrier_case = 0;
@@ -725,7 +798,7 @@ module cluny_ntx_tb;
         ring_last_start = job_start;
         ring_answer(job_start, header, job_status, job_read_data);
         if (job_command == CMD_WRITE && job_address == REG_CTRL && !job_data[0] && job_status == ST_OK)
-          enable_off = 1;
+          note_enable_cleared();
         if (job_check_status && job_status != job_expected_status)
           fail($sformatf("%s: %s %h answered %s, expected %s", job_what,
                          (job_command == CMD_READ) ? "read of" : "write to", job_address, status_name(job_status),
@@ -823,7 +896,7 @@ module cluny_ntx_tb;
         else if (check_data && data !== words[checked][31:0])
           fail($sformatf("%s: %h reads %h, expected %h", what, words[checked][47:32], data, words[checked][31:0]));
         else if (command == CMD_WRITE && words[checked][47:32] == REG_CTRL && !words[checked][0])
-          enable_off = 1;
+          note_enable_cleared();
         checked++;
       end
     end
@@ -923,6 +996,29 @@ module cluny_ntx_tb;
     if (index != sample_count || outputs != afe_count || frame != case_frames)
       fatal($sformatf("case %s: samples.hex gives %0d AFE beats in %0d frames, meta.hex %0d in %0d", case_name,
                       outputs, frame, afe_count, case_frames));
+
+    // Pad and drain beats, counted as the mask stage does
+    frame = 0;
+    index = 0;
+    for (int i = 0; i < map_count; i++) begin
+      map_hold_beats[i] = 0;
+      if (map_beat[i][28] && index != 0) begin
+        map_hold_beats[i] = SYMBOL_BEATS - index;
+        index = 0;
+      end
+      index++;
+      if (map_beat[i][29]) begin
+        map_hold_beats[i] += SYMBOL_BEATS - index + case_depth;
+        if (frame < MAX_FRAMES)
+          frame_last_index[frame] = i;
+        frame++;
+        index = 0;
+      end else if (index == SYMBOL_BEATS) begin
+        index = 0;
+      end
+    end
+    for (int f = frame; f < MAX_FRAMES; f++)
+      frame_last_index[f] = MAX_BEATS;
   endtask
 
   // CASE PLAY
@@ -1077,7 +1173,8 @@ module cluny_ntx_tb;
     if (core) begin
       rst_core_n = 1'b0;
       core_reset_applied = 1;
-      enable_off = 1;
+      map_frame_open = 0;
+      note_enable_cleared();
     end
     if (ring) begin
       rst_ring_n = 1'b0;
@@ -1165,6 +1262,8 @@ module cluny_ntx_tb;
       stalls.push_back(0);
       names.push_back("rolloff2");
       stalls.push_back(20);
+      names.push_back("long_guard");
+      stalls.push_back(10);
     end else if (test_name == "errors") begin
       names.push_back("framing");
       stalls.push_back(15);
@@ -1391,6 +1490,66 @@ module cluny_ntx_tb;
     reg_expect(REG_ROLLOFF, 32'h10, "ROLLOFF after a write refused while enabled");
     reg_write(REG_STATUS, STATUS_FLAGS);
     reg_expect(REG_STATUS, 32'h1, "STATUS at the end");
+    run_back_to_back();
+  endtask
+
+  // Frame B follows frame A with no gap, and CTRL.enable is cleared during A.
+  // B's first beat is held while B's own configuration is written, and the
+  // mapper keeps offering B's second beat until then.
+  task automatic run_back_to_back();
+    logic [31:0] value;
+    int held;
+    int polls;
+    int waited;
+    load_case("back_to_back_a");
+    configure_case();
+    held = frame_last_index[0] + 1;
+    if (case_frames != 1 || map_count != held + 2)
+      fatal($sformatf("case %s must hold one frame and two beats of the next", case_name));
+    start_traffic(0);
+    while (map_index < 600)
+      @(posedge clk_core);
+    reg_write(REG_CTRL, 32'h0);
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b0)
+      fail($sformatf("STATUS reads %h while frame A is in the carrier path", value));
+    reg_write(REG_DEPTH, 32'h0, ST_REFUSED);
+    if (map_index >= held || carrier_index >= carrier_count)
+      fail("frame A ended before enable was cleared and a configuration write was refused");
+    reg_write(REG_STATUS, 32'h10);
+
+    // Frame A leaves, then the block reports idle with B's first beat held
+    waited = 0;
+    while (!(carrier_index >= carrier_count && sample_index >= sample_count && afe_index >= afe_count)
+           && waited < 30000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 30000)
+      fail($sformatf("frame A stopped with carriers %0d/%0d, samples %0d/%0d, AFE %0d/%0d", carrier_index,
+                     carrier_count, sample_index, sample_count, afe_index, afe_count));
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      polls++;
+    end while (value[0] !== 1'b1 && polls < 20);
+    if (value !== 32'h1)
+      fail($sformatf("STATUS reads %h after frame A with B's first beat held, expected 00000001", value));
+    if (map_index != held + 1)
+      fail($sformatf("%0d beats taken after frame A's map_last while enable is 0, expected exactly one",
+                     map_index - held));
+    $display("back-to-back: %0d beat taken after frame A's map_last, STATUS idle after %0d reads at %0.1f ns",
+             map_index - held, polls, $realtime);
+    stopped_case_id = case_id;
+
+    // B's configuration, then B from its second beat
+    load_case("back_to_back_b");
+    configure_case();
+    map_first_index = 1;
+    start_traffic(10);
+    map_first_index = 0;
+    wait_traffic("frame B after its held first beat");
+    check_end_status(case_flags);
   endtask
 
   // A case runs with stalls and one reset hits it at a random moment. A ring
@@ -1610,8 +1769,10 @@ module cluny_ntx_tb;
     join_none
 
     // Twice the run's normal length
-    if (test_name == "workload" || test_name == "stalls" || test_name == "idle")
+    if (test_name == "workload" || test_name == "stalls")
       watchdog_ns = 2.0e6;
+    else if (test_name == "idle")
+      watchdog_ns = 4.0e6;
     else if (test_name == "depth" || test_name == "rolloff")
       watchdog_ns = 5.0e6;
     else if (test_name == "ring")
