@@ -2,10 +2,11 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG := signoff/cluny_ntx.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench bench-units ci signoff-ci early
+.PHONY: all cases model-test bench-units ci signoff-ci early picture sources
 
 all: place
 
@@ -27,6 +28,15 @@ signoff-ci:
 early: build/place/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/place/placed.odb --out build/signoff_early
 
-ci: signoff-ci place early floorplan-check
+ci: signoff-ci early floorplan-check
+
+# GENERATED FILES
+# Both are committed: the picture for the README, the feed points for sign-off.
+picture: build/place/placed.odb
+	DATABASE=build/place/placed.odb BOXES=build/place/boxes.txt openroad -no_splash -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/place/boxes.txt doc/floorplan.png
+
+sources: build/floorplan/pdn.odb
+	DATABASE=build/floorplan/pdn.odb SOURCES=signoff/cluny_ntx.sources.toml openroad -no_splash -exit scripts/power_sources.tcl
 
 include flow/flow.mk

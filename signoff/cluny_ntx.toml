@@ -1,0 +1,72 @@
+include = ["signoff/cluny_ntx.limits.toml", "signoff/cluny_ntx.sources.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/results/sky130hd/cluny_ntx/base/1_2_yosys.v"
+odb = "build/final/final.odb"
+gds = "build/final/final.gds"
+
+# MEMORIES
+# The layout is made with a copy of the kit's LEF that has antenna gate areas
+# on the input pins.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/memories/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# TIMING
+[[timing.macro_pin]]
+name = ["*/macro/addr0*", "*/macro/addr1*", "*/macro/wmask0*"]
+reason = "the SRAM's 0.04 ns transition limit on address and mask pins is met by no cell; the SDC's set_max_transition bounds them instead"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring*ring_request"]
+reason = "the ring's request level, synchronized in clk_core by u_registers.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers*core_acknowledge", "u_registers*core_alive"]
+reason = "the core's acknowledge and alive levels, synchronized in clk_ring by u_ring.u_acknowledge_sync and u_ring.u_alive_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring*ring_command", "u_ring*ring_address", "u_ring*ring_write_data"]
+reason = "held stable while the request is high; the core reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers*core_status", "u_registers*core_read_data"]
+reason = "the answer is held stable while the acknowledge is high; the ring reads it only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-flop synchronizer in their own domain"
+
+# SCAN
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout; scan_out is tied low in the RTL"
+
+# POWER
+# The feed points at the west and east ends of the met5 straps are written
+# from the power grid by scripts/power_sources.tcl.
