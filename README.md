@@ -9,11 +9,47 @@ SystemVerilog and laid out with OpenROAD.
 
 ![placed floorplan](doc/floorplan.png)
 
-PLACEHOLDER_TABLE
+The placed floorplan of run r03 (macros blue, flops red, logic green, soft
+blockages hatched, pins magenta), drawn by `make picture`.
+
+## Targets and results
+
+Figures from the placed database are before the clock tree and routing, with
+estimated parasitics and ideal clocks. Nothing is routed yet, so the design is
+**not signed off**.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| clk_core setup | 12.5 ns at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +1.043 ns WNS, 0 TNS, placed | r03, d862ae7 |
+| hold | 50 ps uncertainty, ss and ff | +0.065 ns at ff, placed | r03, d862ae7 |
+| carriers a cycle | at least 1.999 | 2.0000 | bench workload, e6d9937 |
+| samples a cycle | at least 3.998 | 4.0000 | bench workload, e6d9937 |
+| carrier latency | D + at most 8 cycles | D + 7 | bench workload, e6d9937 |
+| sample latency | at most 7 cycles | 7 | bench workload, e6d9937 |
+| outline | 3:2, long side north, 45% utilization | die 2,789.4 x 1,860.5 um, 45.3% placed (before the tree) | r03, d862ae7 |
+| size | about 37,000 cells, MAC_UNITS nearest it | 59,826 cells at MAC_UNITS = 2 (nearest of 2 to 6) | r01, c2cd73c |
+| memories | 256x32 macros only | nine 256x32, no 512x32 instance (scripts/check_no_512.sh) | r03, d862ae7 |
+| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | signoff coverage, e6d9937 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | signoff mutants, e6d9937 |
+| signal layers | met1 to met4 | not routed yet | - |
+| static IR drop | at most 3% per rail | not run | - |
+| sign-off | SIGNOFF PASS | early run PARTIAL, nothing failed; full run not yet possible | r03, d862ae7 |
 
 ## Status
 
-PLACEHOLDER_STATUS
+The RTL, the reference model, the testbench and the flow through placement
+are complete at full size. The bench passes every run at MAC_UNITS 2 to 6,
+and signoff's lock, design, bench, coverage and mutant checks pass. The clock
+tree, routing, GDS, the hand-off views and the full sign-off run are the next
+work, so every check that needs a routed layout is still open.
+
+Three mutants survive the bench and are listed as weaknesses: the engine's
+idle term and the mask stage's idle term, and a clock gate's test enable stuck
+at 1. By our reading of the RTL, the first two only shorten the few cycles in
+which STATUS.idle reads 0 after a frame, which a ring read does not resolve,
+and the third changes power only; no test reaches them yet. The locked planned size
+(cells = 74000) is twice the requirements' estimate; it stands in
+signoff/pending.
 
 ## Layout of the repository
 
