@@ -40,3 +40,4 @@ sources: build/floorplan/pdn.odb
 	DATABASE=build/floorplan/pdn.odb SOURCES=signoff/cluny_ntx.sources.toml openroad -no_splash -exit scripts/power_sources.tcl
 
 include flow/flow.mk
+include flow/finish.mk

@@ -17,6 +17,10 @@ if {![info exists ::test_inputs_free]} {
   # their paths get the four clk_core cycles of the shift period.
   set_multicycle_path 4 -setup -from [get_ports {scan_enable test_mode}]
   set_multicycle_path 3 -hold -from [get_ports {scan_enable test_mode}]
+  # The crossing bound below would otherwise take these clk_core inputs into
+  # the clk_ring registers at 12.5 ns, with the tree's latency added at the
+  # pin and ignored at the register. They too change only around shifting.
+  set_max_delay 50.0 -ignore_clock_latency -from [get_ports {scan_enable test_mode}] -to [get_clocks clk_ring]
 }
 
 # DERATES

@@ -84,11 +84,13 @@ if {$channel < 60.0} {
 set channel [expr {floor($channel / $site_width) * $site_width}]
 
 # The north band keeps 150 um for the IFFT port registers and the insert
-# stage. Each macro's top edge sits 0.8 um above a multiple of 6.9 um, which
-# left its top pins reachable by the router.
+# stage. Each macro's top edge sits 1.5 um above a multiple of the 6.9 um
+# routing grid, so that its 1.06 um pins lie wholly in the grid cell outside
+# the macro. At 0.8 um they straddled the grid line and global routing
+# overflowed along every top edge (runs/r05-global-route-overflow.rst).
 set north_band 150.0
 set south_channel 100.0
-proc snap_top {top} { expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8} }
+proc snap_top {top} { expr {floor(($top - 1.5) / 6.9) * 6.9 + 1.5} }
 set north_y [expr {[snap_top [expr {$core_y1 - $north_band}]] - $macro_height}]
 set south_y [expr {[snap_top [expr {$core_y0 + $south_channel + $macro_height}]] - $macro_height}]
 

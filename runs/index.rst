@@ -3,8 +3,8 @@ Runs
 
 Placed figures are from OpenROAD after detailed placement, with estimated
 parasitics and ideal clocks, at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold),
-with 5% derates and the SDC's uncertainty. Nothing has been routed yet, so
-overflow and DRC counts are not available.
+with 5% derates and the SDC's uncertainty. r04 and r05 ran the clock tree and
+routing scripts on r02's placement before those scripts were committed.
 
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 run     commit      MAC_UNITS  stage reached   WNS (ns)  TNS (ns)  hold WNS  overflow  DRC         area
@@ -14,6 +14,9 @@ r02     6a6f569     2          placement       +0.715    0.000     +0.065    not
                                                                                                     core, 64,121 cells
 r03     d862ae7     2          placement       +1.043    0.000     +0.065    not run   not run     45.3% of a 2,769 x 1,839 um
                                                                                                     core
+r04     6a6f569     2          clock tree      -0.375    -52.277   +0.046    -         -           46%, 2,333,580 um2
+r05     6a6f569     2          global route    -         -         -         92        not run     stopped (GRT-0116)
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
-Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst.
+Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
+r05-global-route-overflow.rst.
