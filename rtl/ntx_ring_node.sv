@@ -262,7 +262,7 @@ module ntx_ring_node (
       ring_out_data <= 16'h0000;
     end else begin
       ring_out_valid <= line_valid[LAST];
-      ring_out_first <= line_first[LAST];
+      ring_out_first <= line_valid[LAST] && line_first[LAST];
       ring_out_data <= line_valid[LAST] ? exit_header : 16'h0000;
     end
   end
