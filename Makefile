@@ -41,3 +41,4 @@ sources: build/floorplan/pdn.odb
 
 include flow/flow.mk
 include flow/finish.mk
+include flow/checks.mk

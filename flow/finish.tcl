@@ -17,6 +17,7 @@ global_connect
 # FINAL DATABASE
 write_db $final/final.odb
 write_def $final/final.def
+write_verilog $final/final.v
 
 # GDS
 # KLayout reads the LEF paths of its technology file relative to the DEF,

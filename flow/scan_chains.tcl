@@ -97,24 +97,40 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set previous [$output getNet]
   }
 
-  # scan_out is tied low in the RTL. The port moves to the last flop's net,
-  # and the tie cell that drove it goes.
+  # scan_out is tied low in the RTL, through the port buffer that synthesis
+  # put there. The port moves to the last flop's net, and the buffers and the
+  # tie cell that drove it go, or the written netlist drives the port twice.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
   $port connect $previous
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
-        set others 0
-        foreach other [$inst getITerms] {
-          if {$other ne $iterm && [$other isOutputSignal] && [$other getNet] ne "NULL"} { incr others }
-        }
-        if {$others == 0} { odb::dbInst_destroy $inst }
-      }
+  set net $old
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
     }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    if {$loads > 0 || $driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(buf|conb)_} $master]} {
+      error "scan_out\[$chain\] was driven by $master, not by a tie or buffer"
+    }
+    set next "NULL"
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {$iterm eq $driver || [$iterm getNet] eq "NULL"} continue
+      if {[$iterm isInputSignal]} { set next [$iterm getNet] }
+      if {[$iterm isOutputSignal]} { incr used }
+    }
+    if {$used} {
+      $driver disconnect
+    } else {
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
   }
   puts "scan chain $chain: [llength [lindex $chains $chain]] flops"
 }
