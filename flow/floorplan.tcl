@@ -85,9 +85,9 @@ set channel [expr {floor($channel / $site_width) * $site_width}]
 
 # The north band keeps 150 um for the IFFT port registers and the insert
 # stage. Each macro's top edge sits 1.5 um above a multiple of the 6.9 um
-# routing grid, so that its 1.06 um pins lie wholly in the grid cell outside
-# the macro. At 0.8 um they straddled the grid line and global routing
-# overflowed along every top edge (runs/r05-global-route-overflow.rst).
+# routing grid, so that its 1.06 um pins lie wholly in one grid cell. At
+# 0.8 um they straddled the grid line. Global routing overflows along the top
+# edges at either offset (runs/r05, runs/r06), so this is not the cure.
 set north_band 150.0
 set south_channel 100.0
 proc snap_top {top} { expr {floor(($top - 1.5) / 6.9) * 6.9 + 1.5} }

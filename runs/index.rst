@@ -16,7 +16,11 @@ r03     d862ae7     2          placement       +1.043    0.000     +0.065    not
                                                                                                     core
 r04     6a6f569     2          clock tree      -0.375    -52.277   +0.046    -         -           46%, 2,333,580 um2
 r05     6a6f569     2          global route    -         -         -         92        not run     stopped (GRT-0116)
+r06     02a6577     2          clock tree      +0.779    0.000     +0.049    -         -           placed 45%
+r06     02a6577     2          global route    -         -         -         102       not run     stopped (GRT-0116)
+r07     dda3f56     2          placement       +1.161    0.000     +0.089    not run   not run     45.3%
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
-r05-global-route-overflow.rst.
+r05-global-route-overflow.rst, r06-clock-tree-and-route.rst,
+r07-ci-placement.rst.
