@@ -357,6 +357,15 @@ output comes from one. An incoming ready drives about 50 load enables through
 one buffer tree, about 1.7 ns at the slow corner. The mapper link leaves 7.1 ns,
 the AFE link 5.9 ns and the ring 27.6 ns.
 
+Size
+----
+
+The block was estimated at about 37,000 cells with four multiply-accumulate
+units: about 14,000 in the engine, 8,000 in the window stage, 4,000 in the
+registers and ring node, 3,000 in the mask, delay and insert stages, and the
+rest in port buffers and synthesis buffers. The first synthesis counts cells by
+unit, and MAC_UNITS is set to the value whose count comes nearest 37,000.
+
 Floorplan
 ---------
 

@@ -21,7 +21,7 @@ with small cells (about 7 um2 a cell against the 12 um2 that the estimate
 implies). By unit:
 
 ===============  ==============  ==============  ==========
-unit             MAC_UNITS = 2   MAC_UNITS = 4   plan at 4
+unit             MAC_UNITS = 2   MAC_UNITS = 4   estimate
 ===============  ==============  ==============  ==========
 engine           27,773          39,356          14,000
 window           18,453          18,468          8,000
@@ -33,9 +33,9 @@ ring node        874             874             (with registers)
 Each complex multiply-accumulate unit is 5,433 cells.
 
 MAC_UNITS = 2 comes nearest 37,000 cells, and its standard cell area (0.444 mm2)
-is also the nearest to the plan's 0.45 mm2, so the default is now 2. That sets
+is also the nearest to the specification's 0.45 mm2, so the default is now 2. That sets
 T = 16 cycles a notch and a notch spacing of 32 carriers. The bench passed
 every run at 2, 3, 5 and 6 units before the change (scripts/bench_units.sh).
 
-The locked planned size (cells = 74000) is twice the requirements' estimate;
+The locked planned size (cells = 74000) is twice the specification's estimate;
 it is listed in signoff/pending.

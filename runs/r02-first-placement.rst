@@ -9,7 +9,7 @@ THREADS=6`, about 20 minutes).
 The floorplan script sized the die from the synthesized cell area
 (441,117 um2) times 1.3 plus the macros (1,716,413 um2), giving a die of
 2,789.44 x 1,860.48 um and a core of 2,769.2 x 1,838.7 um, within 1 um of the
-plan's 2,770 x 1,845 um. The placed design reads 45% utilization
+specification's 2,770 x 1,845 um. The placed design reads 45% utilization
 (report_design_area: 2,302,466 um2 of cells, taps and macros).
 
 Repair found 1,426 slew and 303 capacitance violations after the first

@@ -53,7 +53,7 @@ idle term and the mask stage's idle term, and a clock gate's test enable stuck
 at 1. By our reading of the RTL, the first two only shorten the few cycles in
 which STATUS.idle reads 0 after a frame, which a ring read does not resolve,
 and the third changes power only; no test reaches them yet. The locked planned size
-(cells = 74000) is twice the requirements' estimate; it stands in
+(cells = 74000) is twice the specification's estimate; it stands in
 signoff/pending.
 
 ## Layout of the repository
