@@ -22,15 +22,15 @@ overflows, so nothing is routed and the design is **not signed off**.
 |---|---|---|---|
 | clk_core setup | 12.5 ns at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +1.161 ns WNS, 0 TNS, placed; +0.779 ns after the clock tree (r06, 02a6577) | r07, dda3f56 |
 | hold | 50 ps uncertainty, ss and ff | +0.089 ns at ff, placed; +0.049 ns after the clock tree (r06) | r07, dda3f56 |
-| carriers a cycle | at least 1.999 | 2.0000 | bench workload, e6d9937 |
-| samples a cycle | at least 3.998 | 4.0000 | bench workload, e6d9937 |
-| carrier latency | D + at most 8 cycles | D + 7 | bench workload, e6d9937 |
-| sample latency | at most 7 cycles | 7 | bench workload, e6d9937 |
+| carriers a cycle | at least 1.999 | 2.0000 | bench workload, 1db76d5 |
+| samples a cycle | at least 3.998 | 4.0000 | bench workload, 1db76d5 |
+| carrier latency | D + at most 8 cycles | D + 7 | bench workload, 1db76d5 |
+| sample latency | at most 7 cycles | 7 | bench workload, 1db76d5 |
 | outline | 3:2, long side north, 45% utilization | die 2,789.4 x 1,860.5 um, 45.3% placed (before the tree) | r07, dda3f56 |
 | size | about 37,000 cells, MAC_UNITS nearest it | 59,826 cells at MAC_UNITS = 2 (nearest of 2 to 6) | r01, c2cd73c |
 | memories | 256x32 macros only | nine 256x32, no 512x32 instance (scripts/check_no_512.sh) | r07, dda3f56 |
-| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | signoff coverage, e6d9937 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | signoff mutants, e6d9937 |
+| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | signoff coverage, 1db76d5 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | signoff mutants, 1db76d5 |
 | signal layers | met1 to met4 | global routing overflows at the macro top edges (102) | r06, 02a6577 |
 | scan | eight chains, every flop | 7 x 996 or 997 on clk_core, 440 on clk_ring, shift check passed | r07, dda3f56 |
 | reset | no control output unknown after reset | four-state check passed | scripts/four_state_check.sh, dd2ebec |
