@@ -48,3 +48,11 @@ cell still lies in the row that holds a macro's top edge (y 503.7 to 510.6 and
 into that row of grid cells, which takes away its vertical capacity wherever
 it overlaps, whatever the offset; the pins are reached only by planar access
 on met4 (macroValidViaAp = 0). Detailed routing was not started.
+
+The congested rows hold the south macros' top edges at y = 505.2 um (R0,
+the read ports' dout1 and addr1 pins) and the north macros' top edges at
+y = 1,698.9 um (MX, the read-write ports' din0, dout0, addr0 and wmask0 pins,
+about 80 a macro). The nets named in the report are those pins' nets (the mask
+banks' read data, the coefficient banks' table data), so the open question is
+how many of those pins can leave one row of grid cells vertically, not the
+channels between the macros.
