@@ -56,3 +56,18 @@ about 80 a macro). The nets named in the report are those pins' nets (the mask
 banks' read data, the coefficient banks' table data), so the open question is
 how many of those pins can leave one row of grid cells vertically, not the
 channels between the macros.
+
+A global route alone on the same clock-tree database with the layer
+adjustments lowered (met2 0.35 to 0.2, met4 0.1 to 0) raised met2's capacity
+from 567,600 to 707,527 and still overflowed:
+
+::
+
+    met2            707527        168674           23.84%             0 /  2 / 74
+    met4            456522         25223            5.53%             0 /  1 / 15
+    Total          2305864        418300           18.14%             2 /  4 / 97
+
+So the overflow does not follow the global capacity. The next step is a
+change at the macro edges themselves: a routing or placement keep-out a
+grid cell deep above each top edge, or a different offset chosen from the
+pins' access points, judged at global routing before anything else.
