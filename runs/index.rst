@@ -19,6 +19,10 @@ r05     6a6f569     2          global route    -         -         -         92 
 r06     02a6577     2          clock tree      +0.779    0.000     +0.049    -         -           placed 45%
 r06     02a6577     2          global route    -         -         -         102       not run     stopped (GRT-0116)
 r07     dda3f56     2          placement       +1.161    0.000     +0.089    not run   not run     45.3%
+r06b    3883c1f     2          global route    -         -         -         97        not run     r06's tree, lower layer
+                                                                                                    adjustments (in r06's record)
+r06c    3883c1f     2          global route    -         -         -         stopped   not run     region adjustments gave
+                                                                                                    impossible capacities; no result
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,

@@ -71,3 +71,7 @@ So the overflow does not follow the global capacity. The next step is a
 change at the macro edges themselves: a routing or placement keep-out a
 grid cell deep above each top edge, or a different offset chosen from the
 pins' access points, judged at global routing before anything else.
+
+Before that, a global route with region adjustments of 0 over the two edge
+rows (r06c) reported capacities about 45 times the tracks that exist, so the
+region call did not do what was meant. It was stopped and gives no result.
