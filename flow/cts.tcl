@@ -60,6 +60,13 @@ foreach inst [$block getInsts] {
 }
 puts "ungated clk_core leaves: [llength $leaves]"
 
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer,
+# driven from that leaf's input net. The SRAM is then one buffer below the
+# same branch as the registers, and the leaf keeps its own load. Hung on the
+# leaf itself, the wire to a far SRAM pin made the leaf 0.5 ns late (runs/r06).
+set db [ord::get_db]
+set sram_buffer_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set index 0
 foreach iterm $sram_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -70,14 +77,43 @@ foreach iterm $sram_pins {
     lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$nearest eq "" || $distance < $best} {
-      set nearest $net
+      set nearest $leaf
       set best $distance
     }
   }
-  $iterm connect $nearest
-  puts [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$nearest getName] [expr {double($best) / $dbu}]]
+  lassign $nearest leaf_net leaf_x leaf_y
+  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clkbuf_$index]
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  incr index
+  puts [format "%s/%s on %s through %s, %.0f um from the leaf buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$parent getName] [$buffer getName] [expr {double($best) / $dbu}]]
 }
+
+# CLOCK PORT BUFFERS
+# The tree's root buffer stands at the middle of its sinks, 800 um from the
+# clock pin, which the port's driver can't drive at a slew under the limit.
+foreach port {clk_core clk_ring} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[[$block getCoreArea] yMin] / double($dbu) + 3.0}]
+  insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} { error "$port drives [llength $loads] pins after its buffer" }
+  set buffer [[lindex $loads 0] getInst]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  puts "$port buffered by [$buffer getName]"
+}
+global_connect
 
 # POST-TREE CONSTRAINTS
 # Port budgets count from the mean arrival of the built tree.

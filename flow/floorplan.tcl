@@ -84,13 +84,13 @@ if {$channel < 60.0} {
 set channel [expr {floor($channel / $site_width) * $site_width}]
 
 # The north band keeps 150 um for the IFFT port registers and the insert
-# stage. Each macro's top edge sits 1.5 um above a multiple of the 6.9 um
-# routing grid, so that its 1.06 um pins lie wholly in one grid cell. At
-# 0.8 um they straddled the grid line. Global routing overflows along the top
-# edges at either offset (runs/r05, runs/r06), so this is not the cure.
+# stage. Each macro's top edge sits 0.2 um below a line of the 6.9 um global
+# routing grid. The router takes the upward capacity from a grid cell that a
+# macro covers in part, leaving only one track for each pin, so no cell may
+# stand in the grid cell that holds the top edge (runs/r08).
 set north_band 150.0
 set south_channel 100.0
-proc snap_top {top} { expr {floor(($top - 1.5) / 6.9) * 6.9 + 1.5} }
+proc snap_top {top} { expr {floor(($top + 0.2) / 6.9) * 6.9 - 0.2} }
 set north_y [expr {[snap_top [expr {$core_y1 - $north_band}]] - $macro_height}]
 set south_y [expr {[snap_top [expr {$core_y0 + $south_channel + $macro_height}]] - $macro_height}]
 
