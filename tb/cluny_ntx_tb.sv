@@ -253,6 +253,7 @@ module cluny_ntx_tb;
   int map_index = 0;
   int map_first_index = 0;                      // beats before it were taken in an earlier case
   int map_stall = 0;
+  bit map_paused = 0;                           // no new beat is offered
   int unsigned map_random = 11;
   int map_last_cycle = 0;
   int map_accept_cycle [0:MAX_BEATS-1];
@@ -305,7 +306,7 @@ module cluny_ntx_tb;
         stall = 1;
       end
       if (map_valid && map_ready !== 1'b1) begin
-      end else if (next < map_count && !stall) begin
+      end else if (next < map_count && !stall && !map_paused) begin
         map_valid <= 1'b1;
         map_first <= map_beat[next][28];
         map_last <= map_beat[next][29];
@@ -1086,17 +1087,51 @@ module cluny_ntx_tb;
     reg_expect(REG_STATUS, 32'h1, {"STATUS after clearing the flags of ", case_name});
   endtask
 
+  // STATUS DURING TRAFFIC
+  // From the first mapper beat of a case to its last AFE beat some frame is
+  // in the carrier path, inside the IFFT or in the window path, so STATUS
+  // must not report idle. Mapper gaps leave the stages behind the mask stage
+  // empty while the delay buffer still holds beats.
+  bit status_polling = 0;
+  int status_polls = 0;
+
+  task automatic poll_status();
+    logic [3:0] status;
+    logic [31:0] value;
+    bit started;
+    while (status_polling) begin
+      started = map_index > map_first_index;
+      ring_access(CMD_READ, REG_STATUS, 32'h0, status, value);
+      status_polls++;
+      if (status != ST_OK)
+        fail($sformatf("case %s: STATUS read during traffic answered %s", case_name, status_name(status)));
+      else if (started && afe_index < afe_count && value[0] !== 1'b0)
+        fail($sformatf("case %s: STATUS reads %h with %0d mapper beats taken and AFE beat %0d of %0d still to come",
+                       case_name, value, map_index, afe_index, afe_count));
+    end
+  endtask
+
   task automatic play_case(input string base, input int stalls);
     load_case(base);
     $display("case %s: %0d writes, %0d mapper beats, %0d IFFT beats, D %0d, R %0d, stalls %0d%%", case_name,
              config_count, map_count, sample_count, case_depth, case_rolloff, case_no_backpressure ? 0 : stalls);
     configure_case();
     start_traffic(stalls);
-    wait_traffic("traffic");
+
+    // The unstalled runs keep the ring quiet, so the workload's activity is the datapath's own
+    status_polling = stall_percent > 0;
+    status_polls = 0;
+    fork
+      poll_status();
+      begin
+        wait_traffic("traffic");
+        status_polling = 0;
+      end
+    join
     if (stall_percent > 0)
       $display("case %s: %0d cycles with a carrier beat held (%0d single-cycle ready drops), %0d with an AFE %s",
                case_name, carrier_held_cycles, carrier_single_drops, afe_held_cycles,
-               $sformatf("beat held (%0d)", afe_single_drops));
+               $sformatf("beat held (%0d), %0d STATUS reads during traffic", afe_single_drops, status_polls));
     check_end_status(case_flags);
   endtask
 
@@ -1493,9 +1528,10 @@ module cluny_ntx_tb;
     run_back_to_back();
   endtask
 
-  // Frame B follows frame A with no gap, and CTRL.enable is cleared during A.
-  // B's first beat is held while B's own configuration is written, and the
-  // mapper keeps offering B's second beat until then.
+  // Frame B follows frame A with no gap, and CTRL.enable is cleared during A
+  // while the mapper pauses, so only the mask stage and the delay buffer hold
+  // A's beats. B's first beat is held while B's own configuration is
+  // written, and the mapper keeps offering B's second beat until then.
   task automatic run_back_to_back();
     logic [31:0] value;
     int held;
@@ -1509,11 +1545,13 @@ module cluny_ntx_tb;
     start_traffic(0);
     while (map_index < 600)
       @(posedge clk_core);
+    map_paused = 1;
     reg_write(REG_CTRL, 32'h0);
     reg_read(REG_STATUS, value);
     if (value[0] !== 1'b0)
-      fail($sformatf("STATUS reads %h while frame A is in the carrier path", value));
+      fail($sformatf("STATUS reads %h while frame A is paused in the carrier path", value));
     reg_write(REG_DEPTH, 32'h0, ST_REFUSED);
+    map_paused = 0;
     if (map_index >= held || carrier_index >= carrier_count)
       fail("frame A ended before enable was cleared and a configuration write was refused");
     reg_write(REG_STATUS, 32'h10);
