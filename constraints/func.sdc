@@ -35,7 +35,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The hand-off timing models leave the driver out of their input arcs, so
+# that the top adds its own once.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # SLEW

@@ -402,7 +402,10 @@ insert stage and the IFFT carrier pins are. A north band of about 150 um stays
 free of macros for the IFFT port registers and the insert stage. The IFFT pins
 sit above column 4, carriers in its west half and samples in its east half.
 Channels between macro columns are about 60 um and those at the west and east
-edges about 20 um, all under soft placement blockages.
+edges about 20 um, all under soft placement blockages. Each macro's top edge
+lies 0.2 um below a line of the 6.9 um global routing grid. The router gives
+a grid cell that a macro covers in part no upward capacity beyond one track a
+pin, so no standard cell may stand in the grid cell that holds a top edge.
 
 Power grid
 ~~~~~~~~~~

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_design $build/route/route.odb
+load_design $build/eco/eco.odb
 set final $build/final
 file mkdir $final
 

@@ -1,5 +1,7 @@
 include = ["signoff/cluny_ntx.limits.toml", "signoff/cluny_ntx.sources.toml"]
 design = "design.json"
+# About 66,000 cells and nine macros, flat.
+patience = 4
 
 [files]
 synth = "build/synth/results/sky130hd/cluny_ntx/base/1_2_yosys.v"
@@ -70,3 +72,39 @@ reason = "scan flops and chains are inserted in the layout; scan_out is tied low
 # POWER
 # The feed points at the west and east ends of the met5 straps are written
 # from the power grid by scripts/power_sources.tcl.
+
+# OWN CHECKS
+# Each of the project's own checks is shown failing on a damaged copy.
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/faults/break_scan_chain.py build/final/final.v"
+command = "make scan-check NETLIST=build/final/final.v"
+says = "SCAN CHECK FAIL"
+needs = ["build/final/final.v"]
+
+[[fault]]
+name = "unknown_ring_valid"
+patch = "tests/faults/ring_valid_unknown.patch"
+command = "make four-state"
+says = "FOUR STATE CHECK FAIL"
+
+[[fault]]
+name = "turned_macro"
+build = "DATABASE=build/final/final.odb openroad -no_splash -exit tests/faults/turn_macro.tcl"
+command = "make floorplan-check-final"
+says = "delay_bank is MX, not R0"
+needs = ["build/final/final.odb"]
+
+[[fault]]
+name = "macro_512"
+build = "sed -i 's/sky130_sram_1kbyte_1rw1r_32x256_8 /sky130_sram_2kbyte_1rw1r_32x512_8 /' build/synth/results/sky130hd/cluny_ntx/base/1_2_yosys.v"
+command = "scripts/check_no_512.sh build/synth/results/sky130hd/cluny_ntx/base/1_2_yosys.v"
+says = "instance(s) of a 512x32 macro"
+needs = ["build/synth/results/sky130hd/cluny_ntx/base/1_2_yosys.v"]
+
+[[fault]]
+name = "weak_clock_buffer"
+build = "DATABASE=build/final/final.odb openroad -no_splash -exit tests/faults/weak_clock_buffer.tcl"
+command = "make clock-slew"
+says = "CLOCK SLEW CHECK FAIL"
+needs = ["build/final/final.odb", "build/views/cluny_ntx_slow.spef", "build/views/cluny_ntx_typ.spef", "build/views/cluny_ntx_fast.spef"]

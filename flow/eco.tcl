@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_design $build/route/route.odb
+set reports $build/eco
+file mkdir $reports
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extracted from the routed database in a session of its own.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route/extracted/$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      puts [format "%s, %s %s: worst slack %.3f ns, tns %.3f ns" $label $corner $side \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e9}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]]
+    }
+  }
+}
+report_slack "routed"
+
+# REPAIR
+# Cells that the repair leaves alone are locked, so that legalization moves
+# only new and resized ones.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "ECO: [llength $changed] new or resized instances"
+report_slack "repaired"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# The touched nets lose their wires, so that the router lays them afresh.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# ROUTING
+if {[dict size $touched]} {
+  set drt_args [list -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$drt_args
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route {*}$drt_args
+  }
+}
+check_antennas -report_file $reports/antennas.rpt
+if {![design_is_routed]} { error "unrouted nets remain" }
+global_connect
+write_db $reports/eco.odb

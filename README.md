@@ -81,7 +81,7 @@ Python 3 and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the flow through placement, the early sign-off on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under build/ |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill, final database, netlist and GDS |
 | `make scan-check NETLIST=...` | shifts a pattern through every scan chain of a netlist or database |
