@@ -218,10 +218,14 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr signal_wires
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
-    if {$layer in {met5}} { fail "net [$net getName] is routed on $layer" }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "met5"} {
+      fail "net [$net getName] is routed on met5"
+      break
+    }
   }
 }
 pass "signal layers checked on $signal_wires routed nets"
