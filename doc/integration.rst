@@ -42,3 +42,29 @@ Software
   the depth rule, for the MAC_UNITS that INFO reports.
 * Set RAMP_STEP to round(65536 / (4R)) for a roll-off of R beats, and give every
   extended symbol a guard of at least R beats.
+
+Hand-off views
+--------------
+
+`make views` writes them under build/views from the final database.
+
+========================  ==========================================================
+file                      contents
+========================  ==========================================================
+cluny_ntx.gds             the layout, SRAM macros included
+cluny_ntx.lef             the LEF abstract, supply pins on the met5 straps
+cluny_ntx.v               the routed netlist
+cluny_ntx_slow.spef       parasitics with the kit's maximum RC rules
+cluny_ntx_typ.spef        parasitics with the nominal rules
+cluny_ntx_fast.spef       parasitics with the minimum rules
+cluny_ntx_slow.lib        timing model at ss, 1.60 V, 100 C with the slow SPEF
+cluny_ntx_typ.lib         timing model at tt, 1.80 V, 25 C with the typical SPEF
+cluny_ntx_fast.lib        timing model at ff, 1.95 V, -40 C with the fast SPEF
+cluny_ntx.sdc             the func-mode constraints as the timer read them
+cluny_ntx.pins            the pin order, by edge (#N, #E, #S, #W) and position in um
+========================  ==========================================================
+
+Each timing model is written in a session that holds only its corner, so that
+the fast model carries the fast clock-to-output delays. The models leave the
+input driver out, so the chip adds its own. The SRAMs have a typical Liberty
+view only, which every corner uses with the SDC's derates.

@@ -415,3 +415,10 @@ also cross the macros and join their met4 rings. The supplies enter at the ends
 of the met5 straps on the west and east edges. Signals route on met1 to met4
 only. The static drop must stay within 3% of the supply on each rail, with 6 mW
 taken for every macro.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the first routed layout (run r08), unchanged since
+commit dd2ebec. From here on an RTL change needs a reason from a report, a
+review or a failing test, given in its commit, and a new run through the flow.

@@ -23,8 +23,15 @@ r06b    3883c1f     2          global route    -         -         -         97 
                                                                                                     adjustments (in r06's record)
 r06c    3883c1f     2          global route    -         -         -         stopped   not run     region adjustments gave
                                                                                                     impossible capacities; no result
+r08     42a0feb     2          global route    +0.044    0.000     +0.039    0         -           macros 0.2 um below the grid line;
+                                                                                                    estimated parasitics
+r08     42a0feb     2          detailed route  +0.245    0.000     +0.020    0         0           46%, typical RC; 0 antenna nets
+r08     b398c2f     2          ECO round 2     +0.212    0.000     +0.034    0         0           max/min RC; 42 slew and 3
+                                                                                                    capacitance misses
+r08a    b398c2f     2          sign-off        +0.209    0.000     +0.034    0         0 (deck)    SIGNOFF FAIL: rtl, clocks,
+                                                                                                    electrical, faults, record
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
 r05-global-route-overflow.rst, r06-clock-tree-and-route.rst,
-r07-ci-placement.rst.
+r07-ci-placement.rst, r08-first-routed-layout.rst.
