@@ -15,15 +15,23 @@ $(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb flow/route.tcl $(FLOW_SCRIPTS) co
 	BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
 
 # EXTRACTION AND ECO
-# Repair on extracted parasitics, and the touched nets routed again.
+# Two rounds of repair on extracted parasitics, each routing the touched nets
+# again. The first round's new nets are timed without parasitics, so the
+# second one repairs what their wires then show.
 $(BUILD)/route/extracted/slow.spef: $(BUILD)/route/route.odb flow/extract.tcl constraints/func.sdc
 	BUILD=$(BUILD) DATABASE=$(BUILD)/route/route.odb OUT=$(BUILD)/route/extracted \
 	  $(OPENROAD) -log $(BUILD)/route/extract.log flow/extract.tcl
-eco: $(BUILD)/eco/eco.odb
-$(BUILD)/eco/eco.odb: $(BUILD)/route/extracted/slow.spef flow/eco.tcl $(FLOW_SCRIPTS) constraints/func.sdc
+$(BUILD)/eco/eco1.odb: $(BUILD)/route/extracted/slow.spef flow/eco.tcl $(FLOW_SCRIPTS) constraints/func.sdc
 	mkdir -p $(BUILD)/eco
-	BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
-	BUILD=$(BUILD) DATABASE=$(BUILD)/eco/eco.odb OUT=$(BUILD)/eco/extracted \
+	BUILD=$(BUILD) INPUT=$(BUILD)/route/route.odb SPEF=$(BUILD)/route/extracted OUTPUT=$@ ROUND=1 \
+	  $(OPENROAD) -log $(BUILD)/eco/eco1.log flow/eco.tcl
+	BUILD=$(BUILD) DATABASE=$@ OUT=$(BUILD)/eco/extracted1 \
+	  $(OPENROAD) -log $(BUILD)/eco/extract1.log flow/extract.tcl
+eco: $(BUILD)/eco/eco.odb
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/eco1.odb
+	BUILD=$(BUILD) INPUT=$< SPEF=$(BUILD)/eco/extracted1 OUTPUT=$@ ROUND=2 \
+	  $(OPENROAD) -log $(BUILD)/eco/eco2.log flow/eco.tcl
+	BUILD=$(BUILD) DATABASE=$@ OUT=$(BUILD)/eco/extracted \
 	  $(OPENROAD) -log $(BUILD)/eco/extract.log flow/extract.tcl
 
 # FILL, FINAL DATABASE AND GDS
