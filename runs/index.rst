@@ -30,6 +30,10 @@ r08     b398c2f     2          ECO round 2     +0.212    0.000     +0.034    0  
                                                                                                     capacitance misses
 r08a    b398c2f     2          sign-off        +0.209    0.000     +0.034    0         0 (deck)    SIGNOFF FAIL: rtl, clocks,
                                                                                                     electrical, faults, record
+r08     496bb68     2          ECO rounds 3-5  see record                                                not kept: more slew misses,
+                                                                                                    hold broken
+r08b    6da137e     2          sign-off        +0.209    0.000     +0.034    0         0 (deck)    SIGNOFF OPEN: rtl, clocks,
+                                                                                                    electrical in pending; 46.2%
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,

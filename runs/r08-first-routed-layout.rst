@@ -1,9 +1,12 @@
 r08: first routed layout
 ========================
 
-`make route` from commit 42a0feb (8 threads), then the extraction, ECO, final
-and view stages of commit b398c2f on the routed database (`make views` with
-route.odb held as built, since only their own scripts had changed).
+`make route` from commit 42a0feb (8 threads), then the extraction, the two
+ECO rounds, the final stage and the views on the routed database (`make views`
+with route.odb held as built, since only their own scripts had changed). The
+rounds ran the repair of commit b398c2f, which flow/eco.tcl holds again at
+6da137e after the experiments below; the second round already read its input
+and SPEF from the environment as the committed Makefile does.
 
 Global-route overflow
 ---------------------
@@ -104,7 +107,8 @@ Sign-off run r08a
 
 Everything else passed, DRC (kit deck, 25 minutes), LVS, IR drop (0.35%),
 slack in both modes at all three corners (+0.209 ns setup, +0.034 ns hold)
-and port skew (0.479 ns against 0.5 ns) among it.
+and port skew (0.334 ns on clk_core against 0.5, 0.479 ns on clk_ring
+against 1.5) among it.
 
 * The slew misses sit on nets that the second round rerouted: its repair put
   a clkbuf_1 as a long-wire buffer on a net that it timed without wires
@@ -148,3 +152,44 @@ What the rounds show for the next run: the clock sinks want their buffers
 in the clock tree stage, before routing, and slew wants its margin at global
 routing, where new nets are timed with their routes; an ECO on the routed
 database should touch no clock net and add no net that it cannot time.
+
+Sign-off run r08b
+-----------------
+
+`signoff run signoff/cluny_ntx.toml -j 12 --record` at commit 6da137e on the
+same final layout (round 2), with the fixed floorplan check and the pending
+rows (build/signoff_r08b, 38 minutes):
+
+::
+
+    OPEN  electrical   9 of 19 items passed, 238 s
+    PASS  slack        45 of 45 items passed, 242 s
+    OPEN  clocks       14 of 16 items passed, 411 s
+    OPEN  rtl          6 of 7 items passed, 565 s
+    PASS  ir           2 of 2 items passed, 630 s
+    PASS  lvs          10 of 10 items passed, 1000 s
+    PASS  drc          3 of 3 items passed, 1702 s
+    PASS  faults       5 of 5 items passed, 265 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN cluny_ntx (not signed off): 27 passed; open: rtl, clocks, electrical
+
+=======================  =====================
+figure                   r08b
+=======================  =====================
+setup slack (func, ss)   +0.209 ns
+hold slack (func, ff)    +0.034 ns
+port skew (ss)           0.334 ns clk_core, 0.479 ns clk_ring
+clock latency (ss)       3.60 ns
+clock skew               0.964 ns
+power                    107.1 mW (81.7 in the SRAMs)
+IR drop                  0.35% (6.2 mV)
+wire                     2.92 m
+placed cells             71,120
+utilization (own check)  46.2%
+=======================  =====================
+
+The project's own checks passed on the same layout: no 512x32 macro in the
+synthesized or final netlist, the floorplan check (outline, 46.2%, macros,
+pins, layers, eight chains), the scan shift check on the final netlist
+(8 chains, 7,415 flops), the four-state check and the clock-tree slew check
+(worst 0.601 ns at ss against 0.75, 9,479 pins, both modes, three corners).
