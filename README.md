@@ -61,6 +61,13 @@ between the RTL and the netlist in random starts whose cause is not found.
 Three further ECO rounds that aimed at the first two raised other misses and
 were not kept; the record says why and where the fixes belong.
 
+The final layout fills 46.2% of its core, by scripts/check_floorplan.tcl
+(cells, taps and macros over the core; fill left out). Its standard cells take
+636,000 um2, 1.44 times the synthesized 441,124 um2 against the 1.3 that the
+floorplan assumed, so 45% would need a die of 2,826.7 x 1,885.0 um instead
+of 2,789.4 x 1,860.5 um. The allowance is corrected with the next placement
+(design review R9), since changing it now would move every macro of r08.
+
 The RTL is frozen as of run r08 (unchanged since commit dd2ebec). From here
 on an RTL change needs a reason from a report, a review or a failing test,
 given in its commit.
