@@ -34,6 +34,9 @@ r08     496bb68     2          ECO rounds 3-5  see record                       
                                                                                                     hold broken
 r08b    6da137e     2          sign-off        +0.209    0.000     +0.034    0         0 (deck)    SIGNOFF OPEN: rtl, clocks,
                                                                                                     electrical in pending; 46.2%
+r09     7fd2bdf     2          placement       +1.027    0.000     +0.063    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, 19 min; 45.3%, equal to
+                                                                                                    r08's placement
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
