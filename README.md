@@ -27,23 +27,23 @@ SIGNOFF OPEN, with the misses below in signoff/pending.
 | port skew | port registers near the mean arrival: 0.5 ns on clk_core, 1.5 ns on clk_ring | 0.334 ns on clk_core, 0.479 ns on clk_ring (ss) | r08b, 6da137e |
 | clock slew | 150 ps at tt on register clock pins | 365 ps, 7 of 7,415 pins over (pending) | r08b, 6da137e |
 | slew and capacitance | Liberty's and the SDC's 0.75 ns | 39 pins over at ss, worst 2.55 ns; 3 over capacitance (pending) | r08b, 6da137e |
-| carriers a cycle | at least 1.999 | 2.0000 | bench workload, r08b |
-| samples a cycle | at least 3.998 | 4.0000 | bench workload, r08b |
-| carrier latency | D + at most 8 cycles | D + 7 | bench workload, r08b |
-| sample latency | at most 7 cycles | 7 | bench workload, r08b |
-| outline | 3:2, long side north, 45% utilization | die 2,789.4 x 1,860.5 um, core 2,769.2 x 1,838.7 um; 46.2% of the core in the final layout (scripts/check_floorplan.tcl) | r08, 42a0feb |
-| size | about 37,000 cells, MAC_UNITS nearest it | 59,819 synthesized cells at MAC_UNITS = 2 (nearest of 2 to 6); 71,120 placed with scan, taps, tree and repair | r08b |
+| carriers a cycle | at least 1.999 | 2.0000 | bench workload, r08b, 6da137e |
+| samples a cycle | at least 3.998 | 4.0000 | bench workload, r08b, 6da137e |
+| carrier latency | D + at most 8 cycles | D + 7 | bench workload, r08b, 6da137e |
+| sample latency | at most 7 cycles | 7 | bench workload, r08b, 6da137e |
+| outline | 3:2, long side north, 45% utilization | die 2,789.4 x 1,860.5 um, core 2,769.2 x 1,838.7 um; 46.2% of the core in the final layout (scripts/check_floorplan.tcl) | r08, layout 42a0feb, measured at 6da137e |
+| size | about 37,000 cells, MAC_UNITS nearest it | 59,819 synthesized cells at MAC_UNITS = 2 (nearest of 2 to 6); 71,120 placed with scan, taps, tree and repair | r08b, 6da137e |
 | memories | 256x32 macros only | nine 256x32, no 512x32 instance (scripts/check_no_512.sh) | r08, 42a0feb |
-| coverage | 90% lines and branches | 99.68% lines, 98.78% branches | r08b |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | r08b |
-| signal layers | met1 to met4 | met1 to met4, no routing violation, no antenna violation | r08b |
-| DRC and LVS | the kit's deck, ports on their nets | 0 violations; LVS passed | r08b |
-| scan | eight chains, every flop | 7 x 996 or 997 on clk_core, 440 on clk_ring; shift check passed on the final netlist | r08, make scan-check |
-| reset | no control output unknown after reset | four-state check passed | make four-state |
-| clock-tree slew (own check) | the SDC's 0.75 ns at every clock-tree pin, each corner and mode | worst 0.601 ns at ss (mask_bank1 clk0), 9,479 pins read; passed | r08, make clock-slew |
-| static IR drop | at most 3% per rail | 0.35% (6.2 mV) at 107 mW | r08b |
-| RTL against the netlist | proof, random cycles where incomplete | 24 points differ in cycle 0 of random starts (pending) | r08b |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: electrical, clocks and rtl stand in signoff/pending | r08b |
+| coverage | 90% lines and branches | 99.68% lines, 98.78% branches | r08b, 6da137e |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | r08b, 6da137e |
+| signal layers | met1 to met4 | met1 to met4, no routing violation, no antenna violation | r08b, 6da137e |
+| DRC and LVS | the kit's deck, ports on their nets | 0 violations; LVS passed | r08b, 6da137e |
+| scan | eight chains, every flop | 7 x 996 or 997 on clk_core, 440 on clk_ring; shift check passed on the final netlist | r08, 6da137e (make scan-check) |
+| reset | no control output unknown after reset | four-state check passed | r08, 6da137e (make four-state) |
+| clock-tree slew (own check) | the SDC's 0.75 ns at every clock-tree pin, each corner and mode | worst 0.601 ns at ss (mask_bank1 clk0), 9,479 pins read; passed | r08, 6da137e (make clock-slew) |
+| static IR drop | at most 3% per rail | 0.35% (6.2 mV) at 107 mW | r08b, 6da137e |
+| RTL against the netlist | proof, random cycles where incomplete | 24 points differ in cycle 0 of random starts (pending) | r08b, 6da137e |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: electrical, clocks and rtl stand in signoff/pending | r08b, 6da137e |
 
 ## Status
 
@@ -53,6 +53,12 @@ built by `make views`, and signoff ran every check on the final layout. Timing
 meets in both modes at every corner, DRC, LVS, antenna, IR drop, power, gate
 simulation and equivalence pass, and the port registers lie within the port
 skew bound.
+
+Closed: routing (no overflow, no violation, no antenna net), timing in both
+modes at every corner, port skew, DRC, LVS, IR drop, scan, reset, coverage,
+mutants, the hand-off views and the own checks. Open: electrical, clock slew
+at the typical corner and the rtl random comparison (below), the 45%
+utilization correction, and the locked size row.
 
 Three checks fail and stand in signoff/pending with their figures and causes
 (runs/r08): slew and capacitance on nets that the second ECO round rerouted,
