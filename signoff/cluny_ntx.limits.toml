@@ -4,6 +4,7 @@ cells = 74000
 
 [limits]
 ir_drop_pct = 3.0
+size_ratio = 1.0
 
 [timing]
 max_delay_ns = 12.5
@@ -88,3 +89,14 @@ max = 8
 [[goal]]
 figure = "bench_sample_latency"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+min = 5270000
+max = 5385000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
