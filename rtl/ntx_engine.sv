@@ -185,8 +185,26 @@ module ntx_engine #(
 
     always_ff @(posedge mac_clk) begin
       read_address[b] <= read_word[b];
-      rw_address[b] <= coef_table_valid ? coef_table_addr[9:2] : rw_word[b];
     end
+  end
+
+  // Below five units no coefficient read uses a read-write port, and every
+  // bank takes the table address alone. One register then drives all four
+  // banks, so the RTL holds no copies of one register.
+  if (MAC_UNITS > 4) begin : g_rw_address
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      always_ff @(posedge mac_clk) begin
+        rw_address[b] <= coef_table_valid ? coef_table_addr[9:2] : rw_word[b];
+      end
+    end
+  end else begin : g_table_address
+    logic [7:0] table_address;
+
+    always_ff @(posedge mac_clk) begin
+      table_address <= coef_table_valid ? coef_table_addr[9:2] : 8'h00;
+    end
+
+    assign rw_address = {4{table_address}};
   end
 
   always_ff @(posedge mac_clk) begin
