@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # Scan, taps, the clock tree and repair add about 30% to the synthesized
 # cell area, and the core is sized so that the final layout is at 45%.
-set allowance 1.3
+set allowance 1.44
 set utilization 0.45
 set core_area [expr {($allowance * $cell_area + $macro_area) / $utilization}]
 

@@ -67,6 +67,7 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 # REPAIR
 # Slow and fast corners are repaired together.
 estimate_parasitics -placement
+keep_data_repair_off_clock_cells
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100

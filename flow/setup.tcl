@@ -28,6 +28,13 @@ proc load_design {database} {
   source $platform/setRC.tcl
 }
 
+# Data repair uses no clock buffer or inverter and no buf_1. r08's second
+# ECO round drove a 1 mm net with a clkbuf_1 and broke the slew limit.
+proc keep_data_repair_off_clock_cells {} {
+  set_dont_use {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_*
+    sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__buf_1}
+}
+
 # Every pattern of every get_* in the SDC must match something, so that a
 # renamed port or register stops the flow instead of dropping its constraint.
 proc read_constraints {file} {
