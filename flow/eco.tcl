@@ -26,16 +26,29 @@ proc report_slack {label} {
 }
 report_slack "routed"
 
+# CLOCK NETS
+# The ECO leaves the tree as it is. Rerouting trunk nets in r08's later
+# rounds broke hold by 0.12 ns.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { lappend clock_nets [get_nets [$net getName]] }
+}
+set_dont_touch $clock_nets
+puts "ECO: [llength $clock_nets] clock nets held"
+keep_data_repair_off_clock_cells
+
 # REPAIR
 # Cells that the repair leaves alone are locked, so that legalization moves
-# only new and resized ones.
+# only new and resized ones. Setup is repaired by sizing and pin swaps only,
+# since a new net would have no parasitics here. Hold buffers stand beside
+# their loads, so that their nets stay short.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03
 
 set changed {}
@@ -62,6 +75,7 @@ foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK"} { error "ECO touched clock net [$net getName] at [$inst getName]" }
     dict set touched [$net getName] $net
   }
 }

@@ -31,3 +31,23 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} > $out/setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 > $out/hold_fast.rpt
+
+# CLEAN RESULT
+# The last extraction of the ECO stage must show no violation left.
+if {[info exists ::env(REQUIRE_CLEAN)]} {
+  set misses {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      set slack [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+      if {$slack < 0} { lappend misses [format "%s %s slack %.3f ns" $corner $side $slack] }
+    }
+  }
+  set report [open $out/electrical.rpt]
+  set text [read $report]
+  close $report
+  set violators [regexp -all -line {\(VIOLATED\)} $text]
+  if {$violators} { lappend misses "$violators electrical violations in $out/electrical.rpt" }
+  if {[llength $misses]} { error "ECO stage leaves violations: [join $misses {, }]" }
+  puts "ECO stage leaves no violation"
+}

@@ -31,9 +31,13 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
 # REPAIR
-# Only what global-route parasitics show beyond placement's estimate.
+# Only what global-route parasitics show beyond placement's estimate. New
+# nets are timed here with their routes, so slew and capacitance are
+# repaired with the margin that the antenna diodes and detailed routing
+# take up later.
+keep_data_repair_off_clock_cells
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
