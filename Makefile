@@ -35,7 +35,7 @@ ci: signoff-ci early floorplan-check
 # the final layout, then every check of signoff.
 signoff: views
 	scripts/check_no_512.sh $(SYNTH_RESULTS)/1_2_yosys.v build/final/final.v
-	$(MAKE) floorplan-check-final scan-check four-state clock-slew
+	$(MAKE) floorplan-check-final scan-check four-state clock-slew clock-skew views-check pin-order-check
 	signoff run $(SIGNOFF_CONFIG)
 
 # GENERATED FILES

@@ -2,7 +2,7 @@
 BUILD ?= build
 NETLIST ?= $(BUILD)/final/final.v
 
-.PHONY: scan-check four-state floorplan-check-final clock-slew
+.PHONY: scan-check four-state floorplan-check-final clock-slew clock-skew views-check pin-order-check
 
 # SCAN SHIFT ON A NETLIST OR DATABASE
 scan-check:
@@ -19,3 +19,15 @@ floorplan-check-final:
 # CLOCK-TREE SLEW AT EVERY CORNER AND MODE
 clock-slew:
 	BUILD=$(BUILD) DATABASE=$(BUILD)/final/final.odb SPEF_DIR=$(BUILD)/views scripts/clock_slew_check.sh
+
+# CLOCK SKEW ACROSS REGISTERS AND SRAMS AT EVERY CORNER
+# The target is the specification's (Clocking).
+SKEW_LIMIT ?= 0.5
+clock-skew:
+	BUILD=$(BUILD) DATABASE=$(BUILD)/final/final.odb SPEF_DIR=$(BUILD)/views SKEW_LIMIT=$(SKEW_LIMIT) scripts/clock_skew_check.sh
+
+# HAND-OFF VIEWS AGAINST THE LAYOUT AND THE PIN PLAN
+views-check:
+	DATABASE=$(BUILD)/final/final.odb VIEWS=$(BUILD)/views $(OPENROAD) scripts/views_check.tcl
+pin-order-check:
+	DATABASE=$(BUILD)/final/final.odb PINS=$(BUILD)/views/cluny_ntx.pins $(OPENROAD) scripts/pin_order_check.tcl

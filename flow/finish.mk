@@ -4,7 +4,7 @@
 
 # CLOCK TREE
 cts: $(BUILD)/cts/cts.odb
-$(BUILD)/cts/cts.odb: $(BUILD)/place/placed.odb flow/cts.tcl $(FLOW_SCRIPTS) constraints/func.sdc
+$(BUILD)/cts/cts.odb: $(BUILD)/place/placed.odb flow/cts.tcl flow/clock_branches.tcl $(FLOW_SCRIPTS) constraints/func.sdc
 	mkdir -p $(BUILD)/cts
 	BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
 
@@ -31,7 +31,7 @@ eco: $(BUILD)/eco/eco.odb
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/eco1.odb
 	BUILD=$(BUILD) INPUT=$< SPEF=$(BUILD)/eco/extracted1 OUTPUT=$@ ROUND=2 \
 	  $(OPENROAD) -log $(BUILD)/eco/eco2.log flow/eco.tcl
-	BUILD=$(BUILD) DATABASE=$@ OUT=$(BUILD)/eco/extracted \
+	BUILD=$(BUILD) DATABASE=$@ OUT=$(BUILD)/eco/extracted REQUIRE_CLEAN=1 \
 	  $(OPENROAD) -log $(BUILD)/eco/extract.log flow/extract.tcl
 
 # FILL, FINAL DATABASE AND GDS
@@ -41,11 +41,22 @@ $(BUILD)/final/final.gds: $(BUILD)/eco/eco.odb flow/finish.tcl $(FLOW_SCRIPTS) $
 	BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/final/final.log flow/finish.tcl
 
 # HAND-OFF VIEWS
-# Each corner in a session of its own; the typical one also writes the
-# netlist, SDC, LEF abstract and pin order.
+# Each corner and each mode in a session of its own. A model written with
+# several corners loaded takes the slow delays at the fast corner, and a
+# session keeps the first SDC that it reads.
 VIEW_CORNERS = slow typ fast
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/cluny_ntx_$(corner).lib)
-$(BUILD)/views/cluny_ntx_%.lib: $(BUILD)/final/final.gds flow/views.tcl constraints/func.sdc
+VIEW_MODES = func shift
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/cluny_ntx_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(BUILD)/views/cluny_ntx_$(mode).sdc) \
+  $(BUILD)/views/cluny_ntx.lef $(BUILD)/views/cluny_ntx.gds
+$(BUILD)/views/cluny_ntx_%.lib: $(BUILD)/final/final.gds flow/views.tcl constraints/func.sdc scripts/views_liberty_supplies.tcl
 	mkdir -p $(BUILD)/views
 	BUILD=$(BUILD) CORNER=$* $(OPENROAD) -log $(BUILD)/views/$*.log flow/views.tcl
-	cp $(BUILD)/final/final.gds $(BUILD)/views/cluny_ntx.gds
+$(BUILD)/views/cluny_ntx_%.sdc: $(BUILD)/views/cluny_ntx_slow.lib scripts/views_constraints.tcl constraints/%.sdc
+	BUILD=$(BUILD) MODE=$* $(OPENROAD) -log $(BUILD)/views/$*.log scripts/views_constraints.tcl
+$(BUILD)/views/cluny_ntx.lef: $(BUILD)/final/final.gds scripts/views_layout.tcl scripts/views_lef_antenna.tcl
+	mkdir -p $(BUILD)/views
+	BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/views/layout.log scripts/views_layout.tcl
+$(BUILD)/views/cluny_ntx.gds: $(BUILD)/final/final.gds
+	mkdir -p $(BUILD)/views
+	cp $< $@

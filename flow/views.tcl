@@ -21,6 +21,7 @@ read_db $build/final/final.odb
 read_liberty $cells/$liberty
 read_liberty $memory
 source $platform/setRC.tcl
+set ::sta_recovery_removal_checks_enabled 1
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
@@ -36,37 +37,28 @@ set ::writing_views 1
 read_sdc constraints/func.sdc
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name cluny_ntx_$corner $views/cluny_ntx_$corner.lib
-
-# CORNER-FREE VIEWS
-# Written once, with the typical corner.
-if {$corner eq "typ"} {
-  write_verilog $views/cluny_ntx.v
-  write_sdc -no_timestamp $views/cluny_ntx.sdc
-  write_abstract_lef -bloat_occupied_layers $views/cluny_ntx.lef
-
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set edges {N {} S {} E {} W {}}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distances [list \
-      N [expr {[$die yMax] - $y}] S [expr {$y - [$die yMin]}] \
-      E [expr {[$die xMax] - $x}] W [expr {$x - [$die xMin]}]]
-    set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
-    set position [expr {$edge in {N S} ? $x : $y}]
-    dict lappend edges $edge [list $position [$bterm getName]]
-  }
-  set pins [open $views/cluny_ntx.pins w]
-  foreach edge {N E S W} {
-    puts $pins "#$edge"
-    foreach entry [lsort -integer -index 0 [dict get $edges $edge]] {
-      puts $pins [format "%-28s %10.3f" [lindex $entry 1] [expr {double([lindex $entry 0]) / $dbu}]]
-    }
-  }
-  close $pins
+foreach clock {clk_core clk_ring} {
+  puts [format "%s latency to the mean register %.3f ns" $clock [mean_clock_arrival $clock]]
 }
+write_timing_model -library_name cluny_ntx_$corner $views/cluny_ntx_$corner.lib
+source scripts/views_liberty_supplies.tcl
+mark_supply_pins $views/cluny_ntx_$corner.lib
+
+# ARCS THROUGH THE SRAMS
+# The SRAMs have a typical Liberty view only, so a port arc that starts or
+# ends at one is an estimate.
+set memories [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"]
+set memory_inputs [get_pins -of_objects $memories -filter "direction == input"]
+set memory_clocks [get_pins -of_objects $memories -filter "direction == input && lib_pin_name =~ clk*"]
+set launched {}
+foreach path [find_timing_paths -from $memory_clocks -to [all_outputs] \
+    -group_path_count 10000 -endpoint_path_count 1] {
+  lappend launched [get_full_name [get_property $path endpoint]]
+}
+set captured {}
+foreach path [find_timing_paths -from [all_inputs] -to $memory_inputs \
+    -group_path_count 10000 -endpoint_path_count 10000 -unique_paths_to_endpoint] {
+  lappend captured [get_full_name [get_property $path startpoint]]
+}
+puts "SRAM clock pins [llength $memory_clocks], outputs launched at an SRAM: [expr {[llength $launched] ? [lsort -unique $launched] : "none"}]"
+puts "SRAM input pins [llength $memory_inputs], inputs captured at an SRAM: [expr {[llength $captured] ? [lsort -unique $captured] : "none"}]"

@@ -108,3 +108,24 @@ build = "DATABASE=build/final/final.odb openroad -no_splash -exit tests/faults/w
 command = "make clock-slew"
 says = "CLOCK SLEW CHECK FAIL"
 needs = ["build/final/final.odb", "build/views/cluny_ntx_slow.spef", "build/views/cluny_ntx_typ.spef", "build/views/cluny_ntx_fast.spef"]
+
+[[fault]]
+name = "slow_sram_clock"
+build = "DATABASE=build/final/final.odb openroad -no_splash -exit tests/faults/slow_sram_clock.tcl"
+command = "make clock-skew"
+says = "at slow u_carrier/u_delay/delay_bank/macro/clk0 +"
+needs = ["build/final/final.odb", "build/views/cluny_ntx_slow.spef", "build/views/cluny_ntx_typ.spef", "build/views/cluny_ntx_fast.spef"]
+
+[[fault]]
+name = "pin_on_wrong_edge"
+build = "sed -i -e '/^ifft_carrier_valid /{h;d}' -e '/^#E/G' build/views/cluny_ntx.pins"
+command = "make pin-order-check"
+says = "ifft_carrier_valid is listed on E"
+needs = ["build/final/final.odb", "build/views/cluny_ntx.pins"]
+
+[[fault]]
+name = "lef_without_antenna"
+build = "sed -i '/ANTENNAGATEAREA/d' build/views/cluny_ntx.lef"
+command = "make views-check"
+says = "has no ANTENNAGATEAREA"
+needs = ["build/final/final.odb", "build/views/cluny_ntx.lef", "build/views/cluny_ntx_slow.lib", "build/views/cluny_ntx_typ.lib", "build/views/cluny_ntx_fast.lib"]
