@@ -283,80 +283,93 @@ estimate_parasitics -placement
 
 # LEAF PADDING
 # The builder's leaves spread over about 0.8 ns at the slow corner. A leaf
-# whose registers arrive earlier than the latest 3% of leaves gets a
-# delay cell in front of it, beside the leaf buffer, so that the trunk nets
+# whose registers arrive earlier than the latest 3% of leaves gets one or two
+# delay cells in front of it, beside the leaf buffer, so that the trunk nets
 # keep their loads. Hung afresh instead, leaves moved loads between trunk
-# nets and the spread grew. The table gives each cell's effect on its
-# leaf's registers, the cell's own delay and the slower input slew at the
-# leaf buffer together. It is measured after the first pass, and two more
-# passes choose each pad again from the leaf's remaining error.
+# nets and the spread grew. The table gives each pad's effect on its leaf's
+# registers: the cells' delay less what the trunk gains from the pad's
+# smaller input. The effects are measured after every pass, and three passes
+# choose each pad again from the leaf's remaining error.
 set pad_effects {
-  sky130_fd_sc_hd__clkbuf_2 0.30
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.50
-  sky130_fd_sc_hd__clkdlybuf4s18_1 0.58
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.70
-  sky130_fd_sc_hd__clkdlybuf4s50_1 1.05
+  sky130_fd_sc_hd__clkbuf_2 0.12
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.36
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.52
+  {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2} 0.66
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.75
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.81
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_2} 1.00
 }
-proc pad_cell {effect} {
+proc pad_cells {effect} {
   global pad_effects
   set best ""
   set smallest ""
-  foreach {cell cell_effect} $pad_effects {
+  foreach {cells cell_effect} $pad_effects {
     if {$smallest eq "" || $cell_effect < $smallest} { set smallest $cell_effect }
     if {$best eq "" || abs($cell_effect - $effect) < abs([lindex $best 1] - $effect)} {
-      set best [list $cell $cell_effect]
+      set best [list $cells $cell_effect]
     }
   }
   if {$effect < 0.6 * $smallest} { return "" }
   return [lindex $best 0]
 }
 
+# Pads of a leaf, first to last, keyed by the leaf buffer.
 set pads {}
+set pad_cells_of {}
 set pad_index 0
-proc set_pad {leaf cell} {
-  global pads pad_index
+proc set_pad {leaf cells} {
+  global pads pad_cells_of pad_index
   set block [ord::get_db_block]
   set input [$leaf findITerm A]
+  if {[dict exists $pad_cells_of $leaf] && [dict get $pad_cells_of $leaf] eq $cells} return
   if {[dict exists $pads $leaf]} {
-    set pad [dict get $pads $leaf]
-    if {$cell eq [[$pad getMaster] getName]} return
-    if {$cell ne ""} {
-      $pad swapMaster [[ord::get_db] findMaster $cell]
-      return
-    }
-    set parent [[$pad findITerm A] getNet]
-    set net [$input getNet]
+    set chain [dict get $pads $leaf]
+    set parent [[[lindex $chain 0] findITerm A] getNet]
+    set nets {}
+    foreach pad $chain { lappend nets [[$pad findITerm X] getNet] }
     $input disconnect
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $net
+    foreach pad $chain { odb::dbInst_destroy $pad }
+    foreach net $nets { odb::dbNet_destroy $net }
     $input connect $parent
     dict unset pads $leaf
-    return
+    dict unset pad_cells_of $leaf
   }
-  if {$cell eq ""} return
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_pad_$pad_index]
-  $pad setLocation {*}[$leaf getLocation]
-  $pad setPlacementStatus PLACED
-  set parent [$input getNet]
+  if {$cells eq ""} return
+  set net [$input getNet]
   $input disconnect
-  [$pad findITerm A] connect $parent
-  set net [odb::dbNet_create $block clock_pad_net_$pad_index]
-  $net setSigType CLOCK
-  [$pad findITerm X] connect $net
+  set chain {}
+  foreach cell $cells {
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_pad_$pad_index]
+    $pad setLocation {*}[$leaf getLocation]
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_pad_net_$pad_index]
+    $net setSigType CLOCK
+    [$pad findITerm X] connect $net
+    lappend chain $pad
+    incr pad_index
+  }
   $input connect $net
-  dict set pads $leaf $pad
-  incr pad_index
+  dict set pads $leaf $chain
+  dict set pad_cells_of $leaf $cells
 }
 
-# Registers that the builder hung on a trunk net get a leaf buffer of their
-# own, at their centre, so that they can be padded like any leaf.
+# Registers that the builder left on trunk nets get leaf buffers of their
+# own, one for each 60 um square that holds some, so that they can be
+# padded like any leaf.
 proc split_trunk_registers {} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
   set index 0
   foreach inst [$block getInsts] {
-    if {![is_clock_buffer $inst] && ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
-    set output [expr {[is_clock_buffer $inst] ? [$inst findITerm X] : [$inst findITerm GCLK]}]
+    if {[is_clock_buffer $inst]} {
+      set output [$inst findITerm X]
+    } elseif {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm GCLK]
+    } else {
+      continue
+    }
     set net [$output getNet]
     if {$net eq "NULL"} continue
     set sinks [register_sinks $net]
@@ -365,29 +378,36 @@ proc split_trunk_registers {} {
       if {![$iterm isOutputSignal] && [is_clock_buffer [$iterm getInst]]} { set trunk 1 }
     }
     if {!$trunk || ![llength $sinks]} continue
-    set x 0
-    set y 0
+    set groups {}
     foreach iterm $sinks {
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend groups [expr {int($x / (60 * $dbu))}],[expr {int($y / (60 * $dbu))}] $iterm
     }
-    set buffer [odb::dbInst_create $block $master clock_leaf_$index]
-    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set leaf_net [odb::dbNet_create $block clock_leaf_net_$index]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm X] connect $leaf_net
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $leaf_net
+    dict for {square members} $groups {
+      set x 0
+      set y 0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+      set buffer [odb::dbInst_create $block $master clock_leaf_$index]
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set leaf_net [odb::dbNet_create $block clock_leaf_net_$index]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm X] connect $leaf_net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      incr index
     }
-    incr index
   }
   return $index
 }
-puts "registers on trunk nets moved to new leaves: [split_trunk_registers]"
+puts "leaf buffers for registers on trunk nets: [split_trunk_registers]"
 global_connect
 estimate_parasitics -placement
 
@@ -407,25 +427,23 @@ set before {}
 foreach leaf $leaves {
   lassign $leaf inst arrival
   dict set before $inst $arrival
-  set_pad $inst [pad_cell [expr {$leaf_target - $arrival}]]
+  set_pad $inst [pad_cells [expr {$leaf_target - $arrival}]]
 }
 global_connect
 estimate_parasitics -placement
 
 for {set pass 1} {$pass <= 3} {incr pass} {
   set leaves [all_leaves]
-  if {$pass == 1} {
-    set effects {}
-    foreach leaf $leaves {
-      lassign $leaf inst arrival
-      if {![dict exists $pads $inst]} continue
-      dict lappend effects [[[dict get $pads $inst] getMaster] getName] [expr {$arrival - [dict get $before $inst]}]
-    }
-    set pad_effects [concat {*}[lmap {cell effect} $pad_effects {
-      list $cell [expr {[dict exists $effects $cell] ? [mean [dict get $effects $cell]] : $effect}]
-    }]]
-    puts "measured pad effects: $pad_effects"
+  set effects {}
+  foreach leaf $leaves {
+    lassign $leaf inst arrival
+    if {![dict exists $pad_cells_of $inst]} continue
+    dict lappend effects [dict get $pad_cells_of $inst] [expr {$arrival - [dict get $before $inst]}]
   }
+  set pad_effects [concat {*}[lmap {cells effect} $pad_effects {
+    list $cells [expr {[dict exists $effects $cells] ? [mean [dict get $effects $cells]] : $effect}]
+  }]]
+  puts "pad effects after pass [expr {$pass - 1}]: [lmap {cells effect} $pad_effects { format {%s %.3f} [join [lmap cell $cells { string range $cell 16 end }] +] $effect }]"
   set effect_of [dict create {*}$pad_effects]
   set changed 0
   set times {}
@@ -433,25 +451,24 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     lassign $leaf inst arrival
     lappend times $arrival
     set error [expr {$arrival - $leaf_target}]
-    if {abs($error) <= 0.12} continue
-    # A leaf's own pad may act more or less than the cell's mean, by the
-    # leaf buffer's size and load, so its measured effect scales the table.
+    if {abs($error) <= 0.08} continue
+    # A leaf's own pad may act more or less than the table says, by the leaf
+    # buffer's size and load, so its measured effect scales the table.
     set current 0.0
-    set old ""
     set scale 1.0
-    if {[dict exists $pads $inst]} {
-      set old [[[dict get $pads $inst] getMaster] getName]
+    if {[dict exists $pad_cells_of $inst]} {
       set current [expr {$arrival - [dict get $before $inst]}]
-      set scale [expr {max(0.5, min(2.0, $current / [dict get $effect_of $old]))}]
+      set scale [expr {max(0.5, min(2.0, $current / [dict get $effect_of [dict get $pad_cells_of $inst]]))}]
     }
-    set cell [pad_cell [expr {($current - $error) / $scale}]]
-    if {$cell ne $old} {
-      set_pad $inst $cell
+    set cells [pad_cells [expr {($current - $error) / $scale}]]
+    set old [expr {[dict exists $pad_cells_of $inst] ? [dict get $pad_cells_of $inst] : ""}]
+    if {$cells ne $old} {
+      set_pad $inst $cells
       incr changed
     }
   }
   set times [lsort -real $times]
-  puts [format "padding pass %d: leaves from %.3f to %.3f ns, %d pads, %d changed" \
+  puts [format "padding pass %d: leaves from %.3f to %.3f ns, %d padded, %d changed" \
     $pass [lindex $times 0] [lindex $times end] [dict size $pads] $changed]
   global_connect
   estimate_parasitics -placement
@@ -584,10 +601,10 @@ foreach iterm $sram_pins {
   set error [expr {[iterm_arrival $iterm] - [lindex [dict get $sram_targets $iterm] 0]}]
   if {$error >= -0.1} continue
   set last [[[$iterm getNet] getFirstOutput] getInst]
-  set cell [pad_cell [expr {-$error}]]
-  if {$cell eq "" || [dict exists $pads $last]} continue
-  set_pad $last $cell
-  puts [format "%s/%s %.3f ns early, padded with %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $error $cell]
+  set cells [pad_cells [expr {-$error}]]
+  if {$cells eq "" || [dict exists $pads $last]} continue
+  set_pad $last $cells
+  puts [format "%s/%s %.3f ns early, padded with %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $error [join $cells +]]
 }
 global_connect
 estimate_parasitics -placement
