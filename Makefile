@@ -36,7 +36,7 @@ ci: signoff-ci early floorplan-check
 signoff: views
 	scripts/check_no_512.sh $(SYNTH_RESULTS)/1_2_yosys.v build/final/final.v
 	$(MAKE) floorplan-check-final scan-check four-state clock-slew clock-skew views-check pin-order-check
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # GENERATED FILES
 # Both are committed: the pictures for the README, the feed points for sign-off.

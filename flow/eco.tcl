@@ -86,12 +86,54 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_$round.rpt
 
 # ROUTING
+# The router stops with DRT-1231 when the wires of other nets block every
+# access to a pin of a net laid afresh (r11 and r12, first round). The
+# signal nets of every cell within 3 um of that pin then lose their wires
+# too, and the router runs again.
+proc free_pin {pin} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} { error "no instance for $pin" }
+  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set freed 0
+  global_route -start_incremental
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  global_route -end_incremental
+  puts "ECO: $freed nets around $pin laid afresh"
+}
+
+proc route_touched {drt_args} {
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$drt_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} return
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} { error $message }
+    free_pin $pin
+  }
+  error "detailed routing still stops with DRT-1231"
+}
+
 if {[dict size $touched]} {
   set drt_args [list -output_drc $reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$drt_args
+  route_touched $drt_args
   for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route {*}$drt_args
+    route_touched $drt_args
   }
 }
 check_antennas -report_file $reports/antennas_$round.rpt
