@@ -9,9 +9,8 @@ the IFFT, applies the raised-cosine roll-off, overlap-adds the previous symbol's
 tail and sends the samples to the AFE interface. It is one flat hardened block in
 sky130hd with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros, clocked at 80 MHz.
 
-Ports, registers, the ring packet and the status codes are tabulated in the
-interface document (cluny-ntx interface). This document gives the behavior and
-every number that verification needs.
+The ports, registers, ring packet and status codes are tabulated in cluny-ntx
+interface.
 
 Clocks, modes and targets
 -------------------------
@@ -26,7 +25,9 @@ shift mode                    both clocks at 20 MHz, scan_enable = 1, test_mode 
 setup corner                  ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty
 hold corners                  ss and ff, 50 ps uncertainty
 macro derate                  10% on the macros, which have a typical view only
-MAC_UNITS                     2 (set by the first synthesis), 2 to 6 accepted
+clock skew (clk_core)         at most 0.5 ns at ss over registers and SRAM clock pins
+MAC_UNITS                     2, from the first synthesis (2 to 6 accepted)
+planned size                  74,000 synthesized cells at most
 signal layers                 met1 to met4, power grid on met4 and met5
 static IR drop                at most 3% per rail, 6 mW per active macro
 carrier latency               D + at most 8 cycles
@@ -47,13 +48,13 @@ Framing
 ~~~~~~~
 
 The mask stage counts beats within a symbol. A beat with ``map_first`` at a
-count other than 0 is an early start: the framing error flag is set, the new
+count other than 0 is an early start. The framing error flag is set, the new
 beat is held, and the old symbol is completed with zero carriers to 2,048 beats
 before the new symbol starts. A beat at count 0 without ``map_first`` is taken
 as beat 0 and sets the framing error flag. A ``map_last`` before beat 2047 is an
-early end: the flag is set and the symbol is completed with zero carriers. Every
-symbol that leaves the block is therefore exactly 2,048 beats long, and the
-symbol counters of the mask, delay, engine and insert units never disagree.
+early end, which sets the flag and completes the symbol with zero carriers.
+Every symbol that leaves the block is therefore exactly 2,048 beats long, and
+the symbol counters of the mask, delay, engine and insert units never disagree.
 
 Pad beats are internal beats with map_ready low. They pass through every stage
 as carriers with every mask bit clear, so they are zero at the IFFT port,
@@ -79,7 +80,7 @@ Delay buffer
 
 The delay buffer holds the mask output for D beats, D programmed from 1 to 256.
 It advances one beat for each beat that the mask stage delivers, so its delay is
-counted in beats, not cycles: the beat that leaves the buffer is the one that
+counted in beats, not cycles. The beat that leaves the buffer is the one that
 entered D beats before the beat now entering. After the beat with ``map_last``
 the block drains the buffer with D internal beats while map_ready is low, so
 every carrier of the frame leaves and none of the drain beats does. The first D
@@ -113,7 +114,7 @@ Coefficient ``i`` of notch ``k`` is stored in coef_bank ``i mod 4`` at word
 
 The engine issues the 32 complex multiply-accumulates of each notch as one
 continuous stream, MAC_UNITS a cycle, with one notch queued behind the one in
-progress, so a notch costs ``32 / MAC_UNITS`` cycles on average and
+progress. A notch therefore costs ``32 / MAC_UNITS`` cycles on average and
 ``T = ceil(32 / MAC_UNITS)`` cycles at most (16, 11, 8, 7 and 6 for 2 to 6
 units). A notch starts when the beat holding carrier ``H + 8`` leaves the mask
 stage.
@@ -130,7 +131,7 @@ others' consequences through the late flag.
   ``M = ceil(64 / MAC_UNITS)`` carriers apart (32, 22, 16, 13 and 11 for 2 to 6
   units), and so do the last start of a symbol and the first of the next
   (``4096 + S(0) - S(last) >= M``).
-* The depth covers every notch: ``D >= ceil((H - L + 9) / 2) + T + P`` beats,
+* The depth covers every notch, ``D >= ceil((H - L + 9) / 2) + T + P`` beats,
   where ``P = 12`` is the engine's fixed pipeline depth (capture of the last
   neighbor to the result store, one queued cycle included).
 
@@ -185,7 +186,8 @@ The IFFT returns an extended symbol of ``2048 + G`` beats, four 16-bit signed
 samples a beat, lane 0 in bits 15:0. ``ifft_sample_first`` marks beat 0 of each
 extended symbol, and with it ``ifft_sample_guard`` gives G in beats and
 ``ifft_sample_final`` marks the last symbol of a frame. The roll-off is R beats,
-programmed from 0 to 248, with ``G >= R``.
+programmed from 0 to 248, with ``G >= R``. The window path takes every symbol
+that the IFFT sends, whatever CTRL.enable holds.
 
 Ramp
 ~~~~
@@ -218,6 +220,11 @@ A non-final symbol thus sends ``2048 + G - R`` beats and a final symbol
 ``2048 + G``. ``afe_last`` marks the last beat of a final symbol. With R = 0
 every beat is a middle beat.
 
+The block does not check the sample framing. ``ifft_sample_first`` starts a new
+symbol wherever it comes, and beats after the announced ``2048 + G`` are sent as
+middle beats. The IFFT must send exactly ``2048 + G`` beats a symbol, because the
+output of a symbol of any other length is not specified.
+
 Sample latency
 ~~~~~~~~~~~~~~
 
@@ -233,10 +240,11 @@ Frames outstanding and idle
 
 A frame can be inside the IFFT while both of the block's paths are empty. The
 block counts frames outstanding, up at each accepted ``ifft_carrier_last`` and
-down at each accepted ``afe_last``, saturating at 0 and 15. STATUS reports idle
-when the count is zero, the carrier path holds no beat (the held first beat of a
-next frame aside), no drain or pad is in progress, and the window path holds no
-sample and no stored tail awaiting a head.
+down at each accepted ``afe_last``, saturating at 0 and 15. Both in one cycle
+leave the count unchanged. STATUS reports idle when the count is zero, the
+carrier path holds no beat (the held first beat of a next frame aside), no
+drain or pad is in progress, and the window path holds no sample and no stored
+tail awaiting a head.
 
 Configuration
 -------------
@@ -246,7 +254,7 @@ depth, the roll-off and the ramp step. It can be written and read back only
 while CTRL.enable is 0 and STATUS.idle is 1. An access at any other time is
 refused with status REFUSED, changes nothing and sets the refused flag. CTRL and
 STATUS can be accessed at any time. Clearing CTRL.enable stops acceptance at the
-next frame boundary: the frame in progress completes, and map_ready stays low
+next frame boundary. The frame in progress completes, and map_ready stays low
 until enable is set again. Because configuration never changes while a path is
 busy, a table's read port never meets a write, and the coefficient banks'
 read-write ports are free for the engine when MAC_UNITS exceeds 4.
@@ -269,20 +277,19 @@ four-phase handshake whose command, address and data are held stable while the
 request is high, and the answer returns the same way. The node accepts one
 request at a time. A request that arrives while the previous one is still in
 the handshake is answered BUSY and not performed. A request that has no answer
-from the core when its header must leave is answered TIMEOUT; it was either not
-performed or was performed and its answer lost to a core reset. The packet
-format and status codes are in the interface document.
+from the core when its header must leave is answered TIMEOUT. It was then either
+not performed, or performed with its answer lost to a core reset. The packet
+format and status codes are in cluny-ntx interface.
 
-The core must acknowledge within 8 ring cycles of the request, which a register
-access does in about 4 core cycles and a table access in about 6. Requests are
-accepted at least 6 ring cycles apart, header to header, so in a stream of
-back-to-back packets to this node every other one is answered BUSY. Once the
-ring side sees the core in reset it drops its request, and the answer is
-TIMEOUT, even where an acknowledge had already arrived, because that
-acknowledge can belong to a table write that the reset cancelled. A header
-that arrives in the first clk_ring cycle after rst_ring_n is released is
-dropped, because the release takes two flops; a header one cycle later is
-answered.
+A header leaves 11 ring cycles after the node accepts its request, so the core
+must raise its acknowledge within about 8 ring cycles. A register access does it
+in about 4 core cycles and a table access in about 6. The handshake ends when
+the ring side sees the acknowledge fall, and the next request is accepted from
+then on (cluny-ntx interface, where requests meet).
+
+Once the ring side sees the core in reset it drops its request, and the answer
+is TIMEOUT even where an acknowledge had already arrived, because that
+acknowledge can belong to a table write that the reset cancelled.
 
 Resets
 ------
@@ -300,8 +307,7 @@ rst_core_n        Clears every core register (the tables in the macros keep thei
                   reset waiting for the request to be low, so a request from before the reset is
                   never performed afterwards.
 rst_ring_n        Clears the ring node. While asserted the node drives no flits and drops what
-                  arrives. The core finishes or drops its side of the handshake. The core keeps
-                  working.
+                  arrives. The core finishes or drops its side of the handshake and keeps working.
 both              Both domains clear. Nothing is performed until both are out of reset.
 ================  ==================================================================================
 
@@ -310,24 +316,28 @@ reset in the handshake. The held command, address and data on the ring side and
 the answer on the core side have no reset, so a reset of the source never hands
 the other domain cleared or changing data, and a request whose access was under
 way completes as a genuine access. The request, acknowledge and handshake
-control registers are cleared synchronously, from their own domain's reset
+control registers are cleared synchronously from their own domain's reset
 sampled by two flops, so that their paths to the held registers are timed.
+Because of that sampling, the ring node drops the flits sampled at the first two
+rising edges of clk_ring after rst_ring_n rises and handles them from the third
+(with test_mode at 0).
 
-Minimum reset length: each reset must be held low for at least 8 cycles of
-clk_ring (400 ns at 20 MHz). That covers the two-flop sampled clear in the
-resetting domain, the other domain's two-flop synchronizers for the request,
-acknowledge and reset-state levels, and the pipelines that the reset clears.
+Each reset must be held low for at least 8 cycles of clk_ring (400 ns). The
+resetting domain needs two of its own cycles to sample the reset, and the other
+domain two of its cycles to see the request, acknowledge or core-alive level
+change, which is at most 4 ring cycles together. The minimum length doubles that.
+The pipelines are cleared asynchronously at once.
 
 A core reset alone does not reset the mapper, the IFFT or the AFE interface.
-Integration must reset the IFFT and the ends of the mapper and AFE links with
-rst_core_n and discard their frames (see the integration notes), because the
-frames-outstanding count and the window stage's symbol position restart from
-zero.
+The chip must reset the IFFT and the ends of the mapper and AFE links with
+rst_core_n and discard their frames (Integration notes, Clocks and resets),
+because the frames-outstanding count and the window stage's symbol position
+restart from zero.
 
 Scan
 ----
 
-Every flop is a scan flop in eight chains: seven on clk_core and one on
+Every flop is a scan flop in one of eight chains, seven on clk_core and one on
 clk_ring, on scan_in[7:0] and scan_out[7:0], stitched by location. Clock gates
 are transparent while scan_enable is 1. No chain ends on the first stage of a
 synchronizer.
@@ -344,9 +354,16 @@ synchronizers and whose held command, address, data and answer are qualified by
 them. Those paths are bounded to one clk_core period with set_max_delay and have
 no hold check.
 
-Each macro gives read data about 3 ns after the falling edge (typical view, with
-a 10% derate at sign-off), so a read has the 6.25 ns half cycle. Read data is
+We budget each macro's read data at about 3 ns after the falling edge (typical),
+3.3 ns with the 10% derate, so a read has the 6.25 ns half cycle. Read data is
 registered at the next rising edge with at most a two-way select in front.
+
+The kit gives the macro a typical Liberty view only, and every timing figure of
+this block (slack, skew, the hand-off timing models) rests on that view with the
+10% derate. These figures are estimates. Note that the view's read arc is far
+shorter than our budget (0.38 ns from the falling edge to dout, derated, in
+r08's slowest read path), so sign-off slack on a read path does not show how
+much of the 3.3 ns budget it keeps.
 
 Budgets at the ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -355,32 +372,138 @@ The IFFT link leaves 12.5 - 8.1 - 0.375 = 4.0 ns inside the block for each of
 its 112 data bits, so every input goes to a register beside its pin and every
 output comes from one. An incoming ready drives about 50 load enables through
 one buffer tree, about 1.7 ns at the slow corner. The mapper link leaves 7.1 ns,
-the AFE link 5.9 ns and the ring 27.6 ns.
+the AFE link 5.9 ns and the ring 27.6 ns. Port budgets count from the mean
+clock arrival at the port registers, and signoff holds each port register
+within 0.5 ns of that mean on clk_core and 1.5 ns on clk_ring.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built in five steps and characterized at the slow corner
+(flow/cts.tcl, flow/clock_branches.tcl):
+
+* The SRAM clock pins are taken off clk_core. The builder then makes an H-tree
+  over the registers and the four clock gates, with leaves of at most 16 sinks
+  within 40 um and clkbuf_4 to clkbuf_16 buffers. clk_ring gets its own tree in
+  the same run.
+* Each clock port gets a clkbuf_16 beside its pin, so that the port does not
+  drive the 800 um of wire to the root.
+* Each clock gate is hung on a branch of clkbuf_8, one every 250 um, from the
+  ungated tree net whose arrival plus the branch delay (about 0.37 ns a buffer)
+  comes nearest its target. The target is the mean arrival of the ungated
+  registers less the gate's own latency down to its registers.
+* Registers that the builder left on trunk nets get a clkbuf_16 leaf of their
+  own. Every leaf whose registers arrive earlier than the latest 3% of leaves
+  then gets a delay cell in front of it (clkbuf_2 or clkdlybuf4s15 to s50),
+  chosen in three passes from the measured effect of each cell. A pad keeps
+  the trunk's load as it was, where moving a leaf to another trunk net moved
+  every leaf around it (runs r10).
+* Each SRAM clock pin gets a branch the same way, ending beside the pin. Its
+  target is the mean arrival of the registers that launch into that port
+  (address, data, enables) or capture from it (read data). Pins more than
+  0.08 ns off are hung again twice, with the branch delay fitted to the
+  branches already built, and a pin still early gets a pad.
+
+Post-tree repair then fixes slew, capacitance, setup and hold at the slow and
+fast corners together, without touching clock cells.
+
+Skew target
+~~~~~~~~~~~
+
+The skew target is the spread of clk_core arrival (latest minus earliest) over
+every register and SRAM clock pin. We hold it to 0.5 ns at ss. The setup
+budgets set the figure, and hold repair covers what it leaves at ff.
+
+* SRAM read, ss. 12.5 - 0.375 - 6.25 - 3.3 = 2.575 ns is left for the wire from
+  the dout pin, the two-way select, the capture register's setup and the SRAM
+  pin's lateness against that register. In r08's slowest read path the select
+  (mux2, 0.64 ns) and the setup of an enabled scan flop (0.96 ns) take 1.6 ns
+  at ss. After 0.5 ns of skew 0.475 ns remain for the wire, which is about
+  500 um of buffered met3.
+* Ports, ss. The incoming ready of the IFFT link has 12.5 - 8.1 - 0.375 - 1.7 =
+  2.325 ns for the load-enable setup and the register's earliness. After 0.96 ns
+  of setup and 0.5 ns of skew 0.865 ns remain. Port registers within 0.5 ns of
+  every other sink also lie inside the 0.5 ns port-skew bound.
+* Hold, ff. The fastest register-to-register paths join a flop's Q straight to
+  the next flop's D. An sdfxtp_1 at ff gives 0.174 ns clock-to-Q against a hold
+  time of -0.040 ns, so with the 0.05 ns uncertainty such a path has 0.164 ns
+  of margin with ideal clocks. A clock buffer is about 2.7 times slower at ss
+  than at ff, so 0.5 ns at ss is about 0.19 ns at ff. Registers on one leaf
+  differ by far less, so only direct paths between leaves at the two ends of
+  the spread need hold buffers, which the flow adds.
+
+The spread is measured on the final layout at ss, tt and ff, in sessions of one
+corner each with that corner's extracted parasitics, by our own script
+(scripts/clock_skew_check.sh), which ``make signoff`` runs. It also reports each
+SRAM clock pin's offset from the mean of its launch and capture registers. On
+the routed layout of run r12s the spread is 0.592 ns at ss, 0.323 ns at tt and
+0.222 ns at ff, so the target is missed at ss. Placement parasitics gave
+0.346 ns for the same tree, and the routed wires added the rest. The worst SRAM
+pin is tail_bank1 clk1, 0.225 ns early at ss.
 
 Size
 ----
 
-The block was estimated at about 37,000 cells with four multiply-accumulate
-units: about 14,000 in the engine, 8,000 in the window stage, 4,000 in the
-registers and ring node, 3,000 in the mask, delay and insert stages, and the
-rest in port buffers and synthesis buffers. The first synthesis counts cells by
-unit, and MAC_UNITS is set to the value whose count comes nearest 37,000.
+The first synthesis (run r01) counted cells by unit for every MAC_UNITS value.
+At MAC_UNITS = 2 it gave 59,826 cells in 0.444 mm2, and the synthesis of the
+frozen RTL in run r08 gave 59,819:
+
+===============================  ================  ============================
+unit                             cells, 2 units    estimate, 4 units
+===============================  ================  ============================
+engine                           27,773            14,000
+window                           18,453            8,000
+carrier path (mask, delay,       7,945             3,000
+insert and both ports)
+registers                        4,744             4,000 with the ring node
+ring node                        874
+top level                        37
+total                            59,826            about 37,000
+===============================  ================  ============================
+
+The count lies 62% above the estimate of about 37,000 cells because our
+synthesis settings map for delay with small cells, about 7 um2 a cell (0.444
+mm2 over 59,826 cells), against the 12 um2 that the estimate implies (0.45 mm2
+over 37,000 cells). The area is the better measure of the estimate, and 0.444
+mm2 at two units is the nearest to its 0.45 mm2 of any unit count (0.49 mm2 at
+three and four units). MAC_UNITS therefore stays 2, with T = 16 cycles a notch
+and a notch spacing of 32 carriers.
+
+The planned size is 74,000 cells, twice the estimate's count. The synthesized
+count is held to at most 1.0 times that, and at 59,819 cells it is 0.81 of it.
 
 Floorplan
 ---------
 
 The die is 3:2 with the long side north, sized for 45% utilization of the final
-layout, counted as placed standard cells (taps, clock tree and repair buffers
-included, fill and decap excluded) plus macros, over the core area.
+layout. Utilization counts placed standard cells (taps, clock tree and repair
+buffers included, fill and decap excluded) plus macros, over the core area, as
+our own floorplan check measures it.
 
-* Macros: nine of 479.78 x 397.5 um, 1.72 mm2 together.
-* Standard cells: scan, taps, the clock tree and repair add about 30% to the
-  synthesized cell area, so the core is sized from the synthesized area times
-  1.3 and corrected once a full pass has measured it. With about 0.45 mm2
-  synthesized that gives a core of about 2,770 x 1,845 um.
-* Five macro columns need 5 x 479.78 + 4 x 60 + 2 x 20 = 2,679 um. A core
-  narrower than that calls for another macro arrangement, never another
-  utilization.
+Scan, taps, the clock tree and repair grow the standard cells after synthesis.
+The plan assumed 1.3 times. Run r08 measured 1.44 (636,000 um2 of placed cells
+against 441,124 um2 synthesized), and its final layout came out at 46.2%. The
+floorplan now uses 1.44::
+
+    core area = (1.44 * cells + macros) / 0.45
+              = (1.44 * 441,124 + 9 * 479.78 * 397.5) / 0.45
+              = (635,219 + 1,716,413) / 0.45 = 5,225,848 um2
+
+The margins outside the core are 22 sites (10.12 um) on the west and east and
+four rows (10.88 um) on the south and north. The width is solved for a 3:2 die
+around that core and rounded up to a site, the height to a row:
+
+* die 2,826.24 x 1,884.96 um (5.327 mm2, width over height 1.499)
+* core 2,806.00 x 1,863.20 um (5.228 mm2)
+* planned utilization (635,219 + 1,716,413) / 5,228,139 = 45.0%
+
+The routed layout of run r12s measures 45.3% by scripts/check_floorplan.tcl
+(before the ECO stage, which adds a few dozen cells).
+
+The five macro columns take 5 x 479.78 + 2 x 20 = 2,438.9 um of the core width,
+which leaves four channels of 91.5 um between columns. The floorplan script
+stops if a channel would fall below 60 um, because a narrower core calls for
+another macro arrangement, never another utilization.
 
 The macros stand in two rows and five columns, by data flow from west to east,
 with the datapath in the spine between the rows:
@@ -389,23 +512,36 @@ with the datapath in the spine between the rows:
 column  north row         south row         logic in the spine
 ======  ================  ================  ==============================================
 1       mask_bank1 (MX)   mask_bank0 (R0)   mapper port, mask stage
-2       coef_bank2 (MX)   coef_bank0 (R0)   neighbor capture, MAC units 0 and 2
+2       coef_bank2 (MX)   coef_bank0 (R0)   neighbor capture, MAC units 0 and 2, register
+                                            file and ring node
 3       coef_bank3 (MX)   coef_bank1 (R0)   MAC units 1 and 3, result store
-4       delay_bank (R0)   none              delay write port, registers and ring node in
-                                            the south gap
+4       delay_bank (R0)   none              delay write port, and in the south gap the clock
+                                            port buffers, reset synchronizers, and ring and
+                                            test port registers
 5       tail_bank1 (MX)   tail_bank0 (R0)   window stage, AFE port
 ======  ================  ================  ==============================================
 
+The plan put the registers and the ring node in the south gap under column 4.
+The placer puts the register file instead in the spine between columns 1 and 2,
+beside the mask and coefficient banks whose table ports it writes, and the ring
+node between the register file and the ring pins. In r08's placement the
+register file is centered at about x 767, y 1019 um (over the west half of
+column 2) and the ring node at about x 1040, y 718 um. The table ports and the
+768-bit notch list to the engine outweigh the 36 ring pins, so we keep that
+placement. The south gap holds the clock port buffers, the reset synchronizers
+and the ring and test port registers. It stays open, with no placement
+blockage.
+
 In R0 a macro's read port faces north and in MX south, so every read port faces
 the spine, except delay_bank, whose read port faces the north band where the
-insert stage and the IFFT carrier pins are. A north band of about 150 um stays
-free of macros for the IFFT port registers and the insert stage. The IFFT pins
-sit above column 4, carriers in its west half and samples in its east half.
-Channels between macro columns are about 60 um and those at the west and east
-edges about 20 um, all under soft placement blockages. Each macro's top edge
-lies 0.2 um below a line of the 6.9 um global routing grid. The router gives
-a grid cell that a macro covers in part no upward capacity beyond one track a
-pin, so no standard cell may stand in the grid cell that holds a top edge.
+insert stage and the IFFT carrier pins are. A north band of 150 um stays free of
+macros for the IFFT port registers and the insert stage. The IFFT pins sit above
+column 4, carriers in its west half and samples in its east half. The channels
+between macro columns and the 20 um channels at the west and east edges are
+under soft placement blockages. Each macro's top edge lies 0.2 um below a line
+of the 6.9 um global routing grid. The router gives a grid cell that a macro
+covers in part no upward capacity beyond one track a pin, so no standard cell
+may stand in the grid cell that holds a top edge.
 
 Power grid
 ~~~~~~~~~~
