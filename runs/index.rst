@@ -37,8 +37,25 @@ r08b    6da137e     2          sign-off        +0.209    0.000     +0.034    0  
 r09     7fd2bdf     2          placement       +1.027    0.000     +0.063    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, 19 min; 45.3%, equal to
                                                                                                     r08's placement
+r10     7a1a5cb     2          placement       +1.046    0.000     +0.082    not run   not run     45% outline, 44% placed; clock
+                                                                                                    tree trials (in r10's record)
+r11     d4c35f7     2          clock tree      +0.421    0.000     +0.051    -         -           registers 4.387-4.994 ns at ss,
+                                                                                                    228 hold buffers
+r11     d4c35f7     2          detailed route  +0.376    0.000     +0.049    0         0           typical RC; 9 antenna nets,
+                                                                                                    9 slew and 1 capacitance misses
+r11     bb47f08     2          ECO round 1     see record                                           stopped: DRT-1231; logs of the
+                                                                                                    tree and route overwritten
+r12     c7cb240     2          clock tree      +0.355    0.000     +0.055    -         -           registers 4.482-4.828 ns at ss,
+                                                                                                    100 hold buffers
+r12     c7cb240     2          detailed route  +0.290    0.000     +0.033    0         0           typical RC; 6 antenna nets
+r12     c7cb240     2          ECO round 1     +0.110    0.000     +0.042    0         424         DRT-1231, then a full reroute
+                                                                                                    that stalled; failed run
+r12s    c7cb240     2          sign-off        +0.103    0.000     +0.042    0         0 (deck)    r12's route without ECO;
+                                                                                                    SIGNOFF FAIL: antenna,
+                                                                                                    electrical, faults; 45.3%
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
 r05-global-route-overflow.rst, r06-clock-tree-and-route.rst,
-r07-ci-placement.rst, r08-first-routed-layout.rst.
+r07-ci-placement.rst, r08-first-routed-layout.rst, r10-clock-tree-rebuild.rst,
+r11-closure-on-the-45-percent-outline.rst.
