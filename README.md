@@ -115,7 +115,7 @@ and each mode (`make clock-slew`).
 | tests/cases/ | generated test cases (inputs and expected outputs) |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | synthesis settings and the OpenROAD stages |
-| scripts/ | memory set-up, the project's own checks (512x32, floorplan, scan shift, four-state, clock slew, clock skew, views, pin order), view helpers, bench builds, pictures |
+| scripts/ | memory set-up, the project's own checks (512x32, floorplan, scan shift, four-state, clock slew, clock skew, views, pin order), scripts that finish the views, bench builds, pictures |
 | tests/faults/ | deliberate faults that show each own check failing, run by signoff's faults check |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review |
