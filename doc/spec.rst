@@ -471,6 +471,8 @@ and a notch spacing of 32 carriers.
 
 The planned size is 74,000 cells, twice the estimate's count. The synthesized
 count is held to at most 1.0 times that, and at 59,819 cells it is 0.81 of it.
+The table address change of run r11 took 24 registers out, and sign-off run
+r12s counts 59,735 synthesized cells.
 
 Floorplan
 ---------
