@@ -56,6 +56,8 @@ r12s    c7cb240     2          sign-off        +0.103    0.000     +0.042    0  
 r13     9d83dd9     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0); placed
                                                                                                     44.1%, equal to r11's placement
+r14     f2a4a51     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0); 44.1%
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
