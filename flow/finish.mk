@@ -4,13 +4,13 @@
 
 # CLOCK TREE
 cts: $(BUILD)/cts/cts.odb
-$(BUILD)/cts/cts.odb: $(BUILD)/place/placed.odb flow/cts.tcl flow/clock_branches.tcl $(FLOW_SCRIPTS) constraints/func.sdc
+$(BUILD)/cts/cts.odb: $(BUILD)/place/placed.odb flow/cts.tcl flow/clock_branches.tcl flow/clock_tree_procs.tcl $(FLOW_SCRIPTS) constraints/func.sdc
 	mkdir -p $(BUILD)/cts
 	BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
 
 # ROUTING
 route: $(BUILD)/route/route.odb
-$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb flow/route.tcl $(FLOW_SCRIPTS) constraints/func.sdc
+$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb flow/route.tcl flow/clock_tree_procs.tcl $(FLOW_SCRIPTS) constraints/func.sdc
 	mkdir -p $(BUILD)/route
 	BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
 

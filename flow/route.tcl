@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_tree_procs.tcl]
 
 load_design $build/cts/cts.odb
 set ::clock_tree_built 1
@@ -17,6 +18,62 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# SRAM INPUTS
+# r12 ran long met4 wires straight into the SRAM input pins, whose gate area
+# is 0.06 um2. The antenna repair hung up to 88 diodes on one such net
+# (about 5,400 in the design), their load broke the slew limit on 236 pins
+# at ss, and 6 nets still broke the met4 side-area ratio. A buf_4 beside
+# each input pin leaves the pin a short wire, and the long wire ends on a
+# gate area four times larger. The short net is held, so that repair keeps
+# the buffer; the buffer itself may be resized.
+proc buffer_sram_inputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set name [$mterm getName]
+      if {[$mterm getIoType] ne "INPUT" || $name in {clk0 clk1}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sky130_fd_sc_hd__conb_* [[[$driver getInst] getMaster] getName]]} continue
+      # Six microns out from the macro edge nearest the pin.
+      lassign [pin_center $iterm] x y
+      set out [expr {6 * $dbu}]
+      set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      set side [lindex [lsort -integer -indices $gaps] 0]
+      switch $side {
+        0 { set x [expr {[$box xMin] - $out}] }
+        1 { set x [expr {[$box xMax] + $out}] }
+        2 { set y [expr {[$box yMin] - $out}] }
+        3 { set y [expr {[$box yMax] + $out}] }
+      }
+      set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]/$name]]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_input_$count -net_name sram_input_net_$count
+      lappend held [get_nets -of_objects $pin]
+      incr count
+    }
+  }
+  if {[llength $held]} { set_dont_touch $held }
+  return $count
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+puts "SRAM input pins buffered: [buffer_sram_inputs]"
+detailed_placement
+check_placement -verbose
+
 # GLOBAL ROUTE
 # global_route stops with an error when overflow remains.
 pin_access
@@ -29,6 +86,128 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
+
+# CLOCK TOUCH-UP
+# Routed wires moved r12's register clock arrivals by up to 0.4 ns from the
+# tree stage's estimate on placement parasitics, and the spread grew from
+# 0.346 to 0.592 ns at ss. Global-route parasitics follow the extracted
+# arrivals more closely (r12: 0.045 ns standard deviation, 0.068 from the
+# placement estimate). A leaf whose registers arrive earlier than the latest
+# register less the window gets delay cells in front of it, and an SRAM
+# clock pin likewise in front of its last buffer. Cells are only added, so
+# no branch gets earlier. Two passes; the second measures what the first
+# cells did.
+set clock_window 0.26
+set clock_tolerance 0.05
+set touch_effects {
+  sky130_fd_sc_hd__clkbuf_2 0.11
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.32
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.47
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.82
+}
+
+# Clock buffers that drive registers and no other clock buffer, and those
+# that drive one SRAM clock pin, with the mean arrival at their sinks.
+proc touch_leaves {} {
+  sta::worst_slack_cmd max
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_buffer $inst]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set sinks [register_sinks $net]
+    set macro_pins {}
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[is_clock_buffer [$iterm getInst]]} { set trunk 1 }
+      if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm }
+    }
+    if {$trunk} continue
+    if {[llength $macro_pins] == 1 && ![llength $sinks]} { set sinks $macro_pins }
+    if {![llength $sinks] || [clock_domain $net] eq "clk_ring"} continue
+    set arrivals {}
+    foreach iterm $sinks {
+      set arrival [iterm_arrival $iterm]
+      if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {[llength $arrivals]} { lappend leaves [list $inst [mean $arrivals] [llength $arrivals]] }
+  }
+  return $leaves
+}
+
+proc register_latest {} {
+  sta::worst_slack_cmd max
+  set latest ""
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} { set latest $arrival }
+  }
+  return $latest
+}
+
+# The largest pad whose effect stays within the tolerance of the error.
+proc touch_cell {error} {
+  global touch_effects clock_tolerance
+  set best ""
+  set best_effect 0.0
+  foreach {cell effect} $touch_effects {
+    if {$effect <= $error + $clock_tolerance && $effect > $best_effect} {
+      set best $cell
+      set best_effect $effect
+    }
+  }
+  return $best
+}
+
+set touch_index 0
+proc add_touch_pad {leaf cell} {
+  global touch_index
+  set block [ord::get_db_block]
+  set input [$leaf findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_touch_$touch_index]
+  $pad setLocation {*}[$leaf getLocation]
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $net
+  set pad_net [odb::dbNet_create $block clock_touch_net_$touch_index]
+  $pad_net setSigType CLOCK
+  [$pad findITerm X] connect $pad_net
+  $input connect $pad_net
+  incr touch_index
+}
+
+proc touch_report {label} {
+  set times [lsort -real [lmap leaf [touch_leaves] { lindex $leaf 1 }]]
+  puts [format "clock touch-up %s: %d leaves from %.3f to %.3f ns, latest register %.3f ns" \
+    $label [llength $times] [lindex $times 0] [lindex $times end] [register_latest]]
+}
+
+estimate_parasitics -global_routing
+touch_report "before"
+set clock_target [expr {[register_latest] - $clock_window}]
+puts [format "clock touch-up target %.3f ns" $clock_target]
+set touched_leaves {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  global_route -start_incremental
+  set added 0
+  foreach leaf [touch_leaves] {
+    lassign $leaf inst arrival
+    set error [expr {$clock_target - $arrival}]
+    if {$error <= $clock_tolerance} continue
+    set cell [touch_cell $error]
+    if {$cell eq ""} continue
+    add_touch_pad $inst $cell
+    incr added
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "clock touch-up pass $pass: $added delay cells added"
+  touch_report "after pass $pass"
+}
 
 # REPAIR
 # Only what global-route parasitics show beyond placement's estimate. New
@@ -44,7 +223,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # ANTENNAS
+# The diodes load their nets, so slew is repaired once more after them, and
+# the nets that this splits are checked again.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 25
+detailed_placement
+global_route -end_incremental
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports/global_route_antennas.rpt
 
