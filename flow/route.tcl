@@ -189,8 +189,10 @@ touch_report "before"
 set clock_target [expr {[register_latest] - $clock_window}]
 puts [format "clock touch-up target %.3f ns" $clock_target]
 set touched_leaves {}
+# As in the stock flow, the cells are added first and the incremental
+# global route wraps only legalization: it then routes every net changed
+# since the last route.
 for {set pass 1} {$pass <= 2} {incr pass} {
-  global_route -start_incremental
   set added 0
   foreach leaf [touch_leaves] {
     lassign $leaf inst arrival
@@ -202,6 +204,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     incr added
   }
   global_connect
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
@@ -215,10 +218,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # repaired with the margin that the antenna diodes and detailed routing
 # take up later.
 keep_data_repair_off_clock_cells
-global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 25
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
@@ -227,8 +234,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # the nets that this splits are checked again.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 25
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
