@@ -76,11 +76,15 @@ check_placement -verbose
 
 # GLOBAL ROUTE
 # global_route stops with an error when overflow remains.
-pin_access
-if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
-  write_db $reports/global_route_failed.odb
-  error "global routing overflows: $message"
+proc global_route_or_stop {reports} {
+  if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
+    write_db $reports/global_route_failed.odb
+    error "global routing overflows: $message"
+  }
 }
+
+pin_access
+global_route_or_stop $reports
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -188,10 +192,10 @@ estimate_parasitics -global_routing
 touch_report "before"
 set clock_target [expr {[register_latest] - $clock_window}]
 puts [format "clock touch-up target %.3f ns" $clock_target]
-set touched_leaves {}
-# As in the stock flow, the cells are added first and the incremental
-# global route wraps only legalization: it then routes every net changed
-# since the last route.
+# Each pass routes the design afresh, which takes under a minute. Nets that
+# are created outside an incremental global route crash the router's
+# incremental update (signal 11 in addDirtyNet), and a second incremental
+# round stops the repair below with EST-0104 (inconsistent parasitics).
 for {set pass 1} {$pass <= 2} {incr pass} {
   set added 0
   foreach leaf [touch_leaves] {
@@ -204,9 +208,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     incr added
   }
   global_connect
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
+  global_route_or_stop $reports
   estimate_parasitics -global_routing
   puts "clock touch-up pass $pass: $added delay cells added"
   touch_report "after pass $pass"
@@ -218,27 +221,15 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # repaired with the margin that the antenna diodes and detailed routing
 # take up later.
 keep_data_repair_off_clock_cells
-repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # ANTENNAS
-# The diodes load their nets, so slew is repaired once more after them, and
-# the nets that this splits are checked again.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-estimate_parasitics -global_routing
-repair_design -slew_margin 25 -cap_margin 25
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports/global_route_antennas.rpt
 
