@@ -46,27 +46,32 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# Slew and capacitance are repaired where they break the limit, with no
+# margin: every touched net is routed again, and r12's first round, which
+# buffered 57 nets within 10% of the limit, stopped on one of them with
+# DRT-1231.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03
 
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 puts "ECO: [llength $changed] new or resized instances"
 report_slack "repaired"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+# Only the cells locked here are released; the tap cells stay locked.
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # The touched nets lose their wires, so that the router lays them afresh.
