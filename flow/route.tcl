@@ -95,23 +95,52 @@ report_worst_slack -min -digits 3
 # Routed wires moved r12's register clock arrivals by up to 0.4 ns from the
 # tree stage's estimate on placement parasitics, and the spread grew from
 # 0.346 to 0.592 ns at ss. Global-route parasitics follow the extracted
-# arrivals more closely (r12: 0.045 ns standard deviation, 0.068 from the
-# placement estimate). A leaf whose registers arrive earlier than the latest
-# register less the window gets delay cells in front of it, and an SRAM
-# clock pin likewise in front of its last buffer. Cells are only added, so
-# no branch gets earlier. Two passes; the second measures what the first
-# cells did.
-set clock_window 0.26
+# arrivals more closely (r12: 0.045 ns standard deviation, against 0.068
+# for the placement estimate). The latest registers of r12 sat behind a
+# leaf that the tree stage had padded by 0.455 ns, because it was early on
+# placement parasitics.
+#
+# Each leaf (a clock buffer that drives registers and no other clock
+# buffer, or one SRAM clock pin) is therefore moved toward one target
+# arrival from both sides: a late leaf gets smaller delay cells in place of
+# the tree stage's pads in front of it, an early leaf gets one more delay
+# cell. The target is the latest arrival that every leaf can still reach,
+# that is the latest leaf less what its own pads could give back. Two
+# passes, each measured on a fresh global route.
 set clock_tolerance 0.05
 set touch_effects {
   sky130_fd_sc_hd__clkbuf_2 0.11
   sky130_fd_sc_hd__clkdlybuf4s15_1 0.32
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.47
   sky130_fd_sc_hd__clkdlybuf4s50_1 0.82
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.90
+}
+set smallest_pad sky130_fd_sc_hd__clkbuf_2
+
+proc pad_effect {master} {
+  global touch_effects
+  if {![dict exists $touch_effects $master]} { error "no delay effect known for $master" }
+  dict get $touch_effects $master
 }
 
-# Clock buffers that drive registers and no other clock buffer, and those
-# that drive one SRAM clock pin, with the mean arrival at their sinks.
+# Delay cells in front of a leaf, nearest first: the tree stage's pads and
+# this stage's, each driving only the next one.
+proc pad_chain {leaf} {
+  set chain {}
+  set inst $leaf
+  while 1 {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set pad [$driver getInst]
+    if {![string match clock_pad_* [$pad getName]] && ![string match clock_touch_* [$pad getName]]} break
+    if {[llength [[[$pad findITerm X] getNet] getITerms]] != 2} break
+    lappend chain $pad
+    set inst $pad
+  }
+  return $chain
+}
+
+# Leaves with the mean arrival at their sinks.
 proc touch_leaves {} {
   sta::worst_slack_cmd max
   set leaves {}
@@ -135,19 +164,15 @@ proc touch_leaves {} {
       set arrival [iterm_arrival $iterm]
       if {$arrival ne ""} { lappend arrivals $arrival }
     }
-    if {[llength $arrivals]} { lappend leaves [list $inst [mean $arrivals] [llength $arrivals]] }
+    if {[llength $arrivals]} { lappend leaves [list $inst [mean $arrivals]] }
   }
   return $leaves
 }
 
-proc register_latest {} {
-  sta::worst_slack_cmd max
-  set latest ""
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    set arrival [clock_arrival $pin]
-    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} { set latest $arrival }
-  }
-  return $latest
+proc touch_report {label leaves} {
+  set times [lsort -real [lmap leaf $leaves { lindex $leaf 1 }]]
+  puts [format "clock touch-up %s: %d leaves from %.3f to %.3f ns" \
+    $label [llength $times] [lindex $times 0] [lindex $times end]]
 }
 
 # The largest pad whose effect stays within the tolerance of the error.
@@ -164,6 +189,35 @@ proc touch_cell {error} {
   return $best
 }
 
+# Pads of a late leaf get smaller cells, nearest first, until the leaf has
+# given back its lateness or every pad is the smallest.
+proc shrink_pads {chain lateness} {
+  global touch_effects smallest_pad
+  set changed 0
+  foreach pad $chain {
+    set master [[$pad getMaster] getName]
+    set effect [pad_effect $master]
+    set best $master
+    set best_effect $effect
+    foreach {cell cell_effect} $touch_effects {
+      set gain [expr {$effect - $cell_effect}]
+      if {$gain > 0 && $gain <= $lateness + $::clock_tolerance && $cell_effect < $best_effect} {
+        set best $cell
+        set best_effect $cell_effect
+      }
+    }
+    if {$best ne $master} {
+      $pad swapMaster [[ord::get_db] findMaster $best]
+      set lateness [expr {$lateness - ($effect - $best_effect)}]
+      incr changed
+    }
+    if {$lateness <= $::clock_tolerance} break
+  }
+  return $changed
+}
+
+# The cells are made and swapped in the database: the resizer's
+# insert_buffer stops here with signal 8 in the legalizer (pointOffMacro).
 set touch_index 0
 proc add_touch_pad {leaf cell} {
   global touch_index
@@ -182,37 +236,59 @@ proc add_touch_pad {leaf cell} {
   incr touch_index
 }
 
-proc touch_report {label} {
-  set times [lsort -real [lmap leaf [touch_leaves] { lindex $leaf 1 }]]
-  puts [format "clock touch-up %s: %d leaves from %.3f to %.3f ns, latest register %.3f ns" \
-    $label [llength $times] [lindex $times 0] [lindex $times end] [register_latest]]
+# Parasitics are estimated on placement first: changes made in the database
+# leave nets that the global-route estimate does not cover, and the repair
+# below then stops with EST-0104 (inconsistent parasitics state).
+proc estimate_after_changes {} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
 }
 
 estimate_parasitics -global_routing
-touch_report "before"
-set clock_target [expr {[register_latest] - $clock_window}]
+set leaves [touch_leaves]
+touch_report "before" $leaves
+set floors {}
+foreach leaf $leaves {
+  lassign $leaf inst arrival
+  set give_back 0.0
+  foreach pad [pad_chain $inst] {
+    set give_back [expr {$give_back + [pad_effect [[$pad getMaster] getName]] - [pad_effect $smallest_pad]}]
+  }
+  lappend floors [list [$inst getName] [expr {$arrival - $give_back}] $arrival]
+}
+set floors [lsort -real -decreasing -index 1 $floors]
+foreach floor [lrange $floors 0 4] {
+  puts [format "clock touch-up floor %.3f ns (arrival %.3f ns) at %s" [lindex $floor 1] [lindex $floor 2] [lindex $floor 0]]
+}
+set clock_target [lindex $floors 0 1]
 puts [format "clock touch-up target %.3f ns" $clock_target]
-# Each pass routes the design afresh, which takes under a minute. Nets that
-# are created outside an incremental global route crash the router's
-# incremental update (signal 11 in addDirtyNet), and a second incremental
-# round stops the repair below with EST-0104 (inconsistent parasitics).
+
+# Each pass routes the design afresh, which takes under a minute: nets made
+# outside an incremental global route crash its update (signal 11 in
+# GlobalRouter::addDirtyNet).
 for {set pass 1} {$pass <= 2} {incr pass} {
   set added 0
-  foreach leaf [touch_leaves] {
+  set shrunk 0
+  foreach leaf $leaves {
     lassign $leaf inst arrival
     set error [expr {$clock_target - $arrival}]
-    if {$error <= $clock_tolerance} continue
-    set cell [touch_cell $error]
-    if {$cell eq ""} continue
-    add_touch_pad $inst $cell
-    incr added
+    if {$error > $clock_tolerance} {
+      set cell [touch_cell $error]
+      if {$cell ne ""} {
+        add_touch_pad $inst $cell
+        incr added
+      }
+    } elseif {$error < -$clock_tolerance} {
+      incr shrunk [shrink_pads [pad_chain $inst] [expr {-$error}]]
+    }
   }
   global_connect
   detailed_placement
   global_route_or_stop $reports
-  estimate_parasitics -global_routing
-  puts "clock touch-up pass $pass: $added delay cells added"
-  touch_report "after pass $pass"
+  estimate_after_changes
+  puts "clock touch-up pass $pass: $added delay cells added, $shrunk made smaller"
+  set leaves [touch_leaves]
+  touch_report "after pass $pass" $leaves
 }
 
 # REPAIR
