@@ -407,6 +407,14 @@ The tree is built in five steps and characterized at the slow corner
 Post-tree repair then fixes slew, capacitance, setup and hold at the slow and
 fast corners together, without touching clock cells.
 
+The routing stage touches the leaves up once more on global-route parasitics
+(flow/route.tcl), which follow the extracted arrivals more closely than the
+placement estimate does (runs r15). Its target is the latest arrival that
+every leaf can still reach: the latest leaf less what its own pads could give
+back. A late leaf gets smaller cells in place of its pads, an early leaf one
+more delay cell, in two passes, each measured on a fresh global route. SRAM
+clock pins are leaves of their own here.
+
 Skew target
 ~~~~~~~~~~~
 
@@ -544,6 +552,23 @@ under soft placement blockages. Each macro's top edge lies 0.2 um below a line
 of the 6.9 um global routing grid. The router gives a grid cell that a macro
 covers in part no upward capacity beyond one track a pin, so no standard cell
 may stand in the grid cell that holds a top edge.
+
+Routing
+~~~~~~~
+
+Signals route on met1 to met4, clock nets on met3 and met4 except at their
+pins. The global router's capacity is lowered by 45% on met1, 35% on met2 and
+10% on met3 and met4, which keeps room for pin access.
+
+Every SRAM input pin (address, data, mask and enables) gets a
+sky130_fd_sc_hd__buf_4 6 um outside the macro edge beside it, before global
+routing. The SRAM input pins carry a gate area of 0.06 um2 in the run-time
+LEF, so a long met4 wire straight into one breaks the antenna ratio unless
+dozens of diodes hang on it, and their load broke the slew limit in r12
+(runs r15). The buffer leaves the pin a short wire and ends the long one on a
+gate four times larger. Antennas are then repaired with diodes in five
+global-route rounds, with a 30% ratio margin, and in up to three rounds after
+detailed routing.
 
 Power grid
 ~~~~~~~~~~
