@@ -25,10 +25,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # at ss, and 6 nets still broke the met4 side-area ratio. A buf_4 beside
 # each input pin leaves the pin a short wire, and the long wire ends on a
 # gate area four times larger. The short net is held, so that repair keeps
-# the buffer; the buffer itself may be resized.
+# the buffer; the buffer itself may be resized. The cells are made in the
+# database: insert_buffer -load_pins left 400 of the 427 pins as they were,
+# without a message (runs r16).
 proc buffer_sram_inputs {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
   set count 0
   set held {}
   foreach inst [$block getInsts] {
@@ -46,22 +49,26 @@ proc buffer_sram_inputs {} {
       lassign [pin_center $iterm] x y
       set out [expr {6 * $dbu}]
       set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-      set side [lindex [lsort -integer -indices $gaps] 0]
-      switch $side {
+      switch [lindex [lsort -integer -indices $gaps] 0] {
         0 { set x [expr {[$box xMin] - $out}] }
         1 { set x [expr {[$box xMax] + $out}] }
         2 { set y [expr {[$box yMin] - $out}] }
         3 { set y [expr {[$box yMax] + $out}] }
       }
-      set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]/$name]]
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name sram_input_$count -net_name sram_input_net_$count
-      lappend held [get_nets -of_objects $pin]
+      set buffer [odb::dbInst_create $block $master sram_input_$count]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set short [odb::dbNet_create $block sram_input_net_$count]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $short
+      $iterm connect $short
+      lappend held sram_input_net_$count
       incr count
     }
   }
-  if {[llength $held]} { set_dont_touch $held }
+  global_connect
+  if {[llength $held]} { set_dont_touch [get_nets $held] }
   return $count
 }
 
@@ -306,6 +313,16 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # ANTENNAS
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# The diodes load their nets: r16's global route showed 27 pins over the slew
+# limit after them, on nets with up to 55 diodes. Slew is repaired once more,
+# and the nets that this splits are checked again.
+estimate_after_changes
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 25
+detailed_placement
+global_route -end_incremental
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports/global_route_antennas.rpt
 
