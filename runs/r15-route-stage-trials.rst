@@ -33,7 +33,10 @@ The SRAM input pins have a gate area of 0.06 um2 in the run-time LEF, so a long
 wire straight into one needs dozens of diodes, and their load broke the slew
 limit. The routing stage now puts a sky130_fd_sc_hd__buf_4 (gate area
 0.2475 um2) 6 um outside the macro edge beside each input pin and holds the
-short net between them: 427 buffers.
+short net between them. In r15 the stage counted 427 pins, but insert_buffer
+-load_pins had changed only 27 of them, without a message; that was found in
+r16's global-route database, and the stage now makes the buffers in the
+database (commit 43fad84), which a scratch session confirmed on all 427 pins.
 
 Clock skew. Register arrivals at ss were dumped for every clock pin from
 r12's tree database (placement parasitics), from its global-route database
