@@ -46,14 +46,15 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-# Slew and capacitance are repaired where they break the limit, with no
-# margin: every touched net is routed again, and r12's first round, which
-# buffered 57 nets within 10% of the limit, stopped on one of them with
-# DRT-1231.
+# Slew, capacitance and hold are repaired only where they break the limit,
+# with no margin: every touched net is routed again, and each reroute risks
+# the stop below. r12's first round buffered 57 nets within 10% of the slew
+# limit, r16's first round one hold endpoint at +0.023 ns against a 0.03 ns
+# margin, and both stopped with DRT-1231.
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.0
 
 set changed {}
 set locked {}
@@ -91,46 +92,16 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_$round.rpt
 
 # ROUTING
-# The router stops with DRT-1231 when the wires of other nets block every
-# access to a pin of a net laid afresh (r11 and r12, first round). The
-# signal nets of every cell within 3 um of that pin then lose their wires
-# too, and the router runs again.
-proc free_pin {pin} {
-  set block [ord::get_db_block]
-  set inst [$block findInst [file dirname $pin]]
-  if {$inst eq "NULL"} { error "no instance for $pin" }
-  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  set freed 0
-  global_route -start_incremental
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-  }
-  global_route -end_incremental
-  puts "ECO: $freed nets around $pin laid afresh"
-}
-
+# In this session the router has stopped with DRT-1231 at RESET_B pins of
+# sdfrtp flops that the ECO did not touch (r11, r12 and r16, first round).
+# A detailed_route that stops leaves the design without its wires: the retry
+# in r12 and r16, after freeing the nets around the pin, started again from
+# 35,971 violations, a whole new route. The stage therefore stops, and the
+# run is recorded as failed.
 proc route_touched {drt_args} {
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$drt_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} return
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} { error $message }
-    free_pin $pin
+  if {[catch {detailed_route {*}$drt_args} message]} {
+    error "ECO routing stopped, and the design has lost its wires: $message"
   }
-  error "detailed routing still stops with DRT-1231"
 }
 
 if {[dict size $touched]} {
