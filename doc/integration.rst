@@ -23,9 +23,9 @@ scan_enable  0 in functional mode, 1 in scan shift
 
 Both clock pins are on the south edge, each with a clkbuf_16 of the block
 beside it. The timing models include the block's own clock latency in their
-arcs. From the pin to the mean register it is 4.12, 2.29 and 1.52 ns on
-clk_core and 1.88, 1.07 and 0.72 ns on clk_ring at ss, tt and ff (views of run
-r12s). Both resets are released
+arcs. From the pin to the mean register it is 4.31, 2.39 and 1.59 ns on
+clk_core and 1.86, 1.06 and 0.71 ns on clk_ring at ss, tt and ff (views of run
+r16). Both resets are released
 through synchronizers inside the block, and test_mode bypasses them so that the
 tester drives the resets directly.
 
@@ -111,7 +111,7 @@ block met4 straps and met1 rails carry the supplies down. The block uses no met5
 for signals.
 
 The block's static IR drop is 0.35% on VDD (6.3 mV) and 0.32% on VSS at
-109.3 mW (run r12s), against the limit of 3% per rail.
+110.9 mW (run r16), against the limit of 3% per rail.
 The figure takes 6 mW for each of the nine macros (54 mW) as the estimate of
 their power. That limit is the block's share, and the chip's own drop up to the
 strap ends adds to it.
@@ -149,6 +149,6 @@ cluny_ntx.pins           The pin order, by edge (#N, #E, #S, #W) and position in
 
 The SRAMs have a typical Liberty view only. Every corner uses it, with the SDC's
 10% derate, so every arc of the timing models that passes through an SRAM is an
-estimate at every corner. No port arc starts or ends at an SRAM in the views
-of run r12s, because every port is registered beside its pin. The SRAMs'
-typical view still sets the internal paths behind the models' setup slack.
+estimate at every corner. No port arc passes through an SRAM, because every
+port is registered beside its pin. The SRAMs' typical view still sets the
+internal paths behind the models' setup slack.

@@ -444,10 +444,19 @@ The spread is measured on the final layout at ss, tt and ff, in sessions of one
 corner each with that corner's extracted parasitics, by our own script
 (scripts/clock_skew_check.sh), which ``make signoff`` runs. It also reports each
 SRAM clock pin's offset from the mean of its launch and capture registers. On
-the routed layout of run r12s the spread is 0.592 ns at ss, 0.323 ns at tt and
-0.222 ns at ff, so the target is missed at ss. Placement parasitics gave
-0.346 ns for the same tree, and the routed wires added the rest. The worst SRAM
-pin is tail_bank1 clk1, 0.225 ns early at ss.
+the routed layout of run r12s, before the routing stage's touch-up, the spread
+was 0.592 ns at ss; placement parasitics had given 0.346 ns for the same tree.
+With the touch-up, run r16 measures:
+
+======  ==========  ========  ========  ========  ========  =================================
+corner  registers   ungated   gated     SRAM      all       worst SRAM pin offset
+======  ==========  ========  ========  ========  ========  =================================
+ss      0.377 ns    0.331 ns  0.337 ns  0.342 ns  0.377 ns  +0.185 ns, coef_bank2 clk0
+tt      0.249 ns    0.184 ns  0.170 ns  0.209 ns  0.251 ns  +0.118 ns, coef_bank2 clk0
+ff      0.172 ns    0.117 ns  0.111 ns  0.141 ns  0.180 ns  -0.087 ns, mask_bank0 clk0
+======  ==========  ========  ========  ========  ========  =================================
+
+so the target is met at every corner.
 
 Size
 ----
@@ -479,8 +488,8 @@ and a notch spacing of 32 carriers.
 
 The planned size is 74,000 cells, twice the estimate's count. The synthesized
 count is held to at most 1.0 times that, and at 59,819 cells it is 0.81 of it.
-The table address change of run r11 took 24 registers out, and sign-off run
-r12s counts 59,735 synthesized cells.
+The table address change of run r11 took 24 registers out, and sign-off runs
+r12s and r16 count 59,735 synthesized cells.
 
 Floorplan
 ---------
@@ -507,8 +516,7 @@ around that core and rounded up to a site, the height to a row:
 * core 2,806.00 x 1,863.20 um (5.228 mm2)
 * planned utilization (635,219 + 1,716,413) / 5,228,139 = 45.0%
 
-The routed layout of run r12s measures 45.3% by scripts/check_floorplan.tcl
-(before the ECO stage, which adds a few dozen cells).
+The final layout of run r16 measures 45.4% by scripts/check_floorplan.tcl.
 
 The five macro columns take 5 x 479.78 + 2 x 20 = 2,438.9 um of the core width,
 which leaves four channels of 91.5 um between columns. The floorplan script
@@ -567,8 +575,10 @@ LEF, so a long met4 wire straight into one breaks the antenna ratio unless
 dozens of diodes hang on it, and their load broke the slew limit in r12
 (runs r15). The buffer leaves the pin a short wire and ends the long one on a
 gate four times larger. Antennas are then repaired with diodes in five
-global-route rounds, with a 30% ratio margin, and in up to three rounds after
-detailed routing.
+global-route rounds, with a 30% ratio margin. The diodes load their nets, so
+slew and capacitance are repaired once more, followed by three more diode
+rounds for the nets that this splits, and up to three rounds after detailed
+routing. Run r16 used about 3,370 diodes and left no antenna net.
 
 Power grid
 ~~~~~~~~~~

@@ -58,9 +58,22 @@ r13     9d83dd9     2          placement       +1.221    0.000     +0.082    not
                                                                                                     44.1%, equal to r11's placement
 r14     f2a4a51     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0); 44.1%
+r15     e41afac     2          global route    -         -         -         0         not run     trials on r12's tree: EST-0104,
+                                                                                                    a crash in the router; stopped
+                                                                                                    after the touch-up
+r16     43fad84     2          global route    +0.182    0.000     +0.048    0         -           clean clone; leaves 4.497-4.769
+                                                                                                    ns after the touch-up; 0 antenna
+r16     43fad84     2          detailed route  +0.421    0.000     +0.008    0         0           typical RC; 0 antenna nets,
+                                                                                                    0 slew misses
+r16     df09913     2          ECO round 1     see record                                           DRT-1231, then a whole reroute;
+                                                                                                    stopped by hand, failed run
+r16     1d6637f     2          ECO rounds 1-2  +0.116    0.000     +0.023    0         0           max/min RC; nothing to repair
+r16     70e6622     2          sign-off        +0.115    0.000     +0.023    0         0 (deck)    SIGNOFF PASS, 29 checks; 45.4%;
+                                                                                                    clock skew 0.377 ns at ss
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
 r05-global-route-overflow.rst, r06-clock-tree-and-route.rst,
 r07-ci-placement.rst, r08-first-routed-layout.rst, r10-clock-tree-rebuild.rst,
-r11-closure-on-the-45-percent-outline.rst.
+r11-closure-on-the-45-percent-outline.rst, r15-route-stage-trials.rst,
+r16-clean-run-with-route-touch-up.rst.

@@ -3,17 +3,17 @@ cluny_ntx,bench_carrier_latency_over_depth,7
 cluny_ntx,bench_carriers_per_cycle,2
 cluny_ntx,bench_sample_latency,7
 cluny_ntx,bench_samples_per_cycle,4
-cluny_ntx,cell_area_um2,594435
+cluny_ntx,cell_area_um2,596267
 cluny_ntx,core_area_um2,5.22728e+06
 cluny_ntx,die_area_um2,5.32648e+06
 cluny_ntx,die_aspect_ratio,1.49912
-cluny_ntx,excepted_endpoints,3122
+cluny_ntx,excepted_endpoints,3136
 cluny_ntx,exceptions,16
-cluny_ntx,hold_slack_ns,0.042049
+cluny_ntx,hold_slack_ns,0.023147
 cluny_ntx,max_delays_ns,12.5
 cluny_ntx,period_ns,12.5
-cluny_ntx,power_mw,109.288
-cluny_ntx,setup_slack_ns,0.103444
+cluny_ntx,power_mw,110.85
+cluny_ntx,setup_slack_ns,0.114973
 cluny_ntx,synth_cells,59735
-cluny_ntx,timed_endpoints,42882
-cluny_ntx,wire_length_um,2.9063e+06
+cluny_ntx,timed_endpoints,42889
+cluny_ntx,wire_length_um,2.91249e+06

@@ -9,85 +9,90 @@ SystemVerilog and laid out with OpenROAD.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of run r12 on the 45% outline (met2 red, met3 green, met4
-brown, met5 straps and cell outlines as frames; met1 left out), drawn from the
-GDS of run r12s by `make picture`. The placed floorplan is in
+The routed layout of run r16 on the 45% outline (met2 red, met3 green, met4
+brown, met5 straps and cell outlines as frames; met1 left out), drawn from its
+GDS by the commands of `make picture`. The placed floorplan is in
 doc/floorplan.png.
 
 ## Targets and results
 
-The block is **not signed off**. The latest sign-off run, r12s, judged r12's
-routed database without the ECO stage, because that stage did not finish
-(runs/r11-closure-on-the-45-percent-outline.rst). It ended SIGNOFF FAIL with
-25 checks passed. Antenna (6 nets) and electrical (236 slew pins) fail on the
-layout. Clocks, rtl and the capacitance row of electrical failed only because
-their rows in signoff/pending no longer had anything to match, and those rows
-are now removed. Faults failed because the own clock skew check, which one
-fault needs to pass on a clean copy, misses its target. Figures are recorded
-in runs/signoff.csv. The layout was made by the flow at commit c7cb240
-(synthesis to placement at 36be51c), and the timing figures rest on the SRAM's
+The block is **signed off**: run r16 ended SIGNOFF PASS with 29 checks passed
+and none failed or pending (not applicable: lock, because the run's clone had
+no locked limits beside it to compare with; frozen, rebuilt, levels and
+record, which have nothing to judge in this configuration). r16 is
+`make signoff` in a fresh clone with build/ a link to an empty folder; the
+routing and ECO scripts changed while it ran, so its stages come from commits
+02a7527 (synthesis to clock tree), 43fad84 (routing), 1d6637f (ECO, final,
+views) and 70e6622 (own checks, sign-off), and the files each stage reads did
+not change after it (runs/r16-clean-run-with-route-touch-up.rst). Its figures
+are recorded in runs/signoff.csv. The timing figures rest on the SRAM's
 typical-only Liberty with a 10% derate, so they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core setup | 12.5 ns at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.103 ns WNS, 0 TNS (func, ss) | r12s, c7cb240 |
-| hold | 50 ps uncertainty, every corner | +0.042 ns at ff | r12s, c7cb240 |
-| port skew | port registers near the mean arrival: 0.5 ns on clk_core, 1.5 ns on clk_ring | 0.199 ns on clk_core, 0.180 ns on clk_ring (ss) | r12s, c7cb240 |
-| clock slew | 150 ps at tt on register clock pins | 86.5 ps, 0 of 7,391 pins over | r12s, c7cb240 |
-| clock skew (own check) | 0.5 ns at ss over registers and SRAM clock pins (specification, Clocking) | 0.592 ns at ss, 0.323 at tt, 0.222 at ff; missed at ss | r12s, c7cb240 (make clock-skew) |
-| slew and capacitance | Liberty's and the SDC's 0.75 ns | 236 pins over at ss, worst 1.081 ns (pending); capacitance met | r12s, c7cb240 |
-| antenna | the kit's rules | 6 nets into SRAM address pins over (pending) | r12s, c7cb240 |
-| carriers a cycle | at least 1.999 | 2.0000 | bench workload, r12s, c7cb240 |
-| samples a cycle | at least 3.998 | 4.0000 | bench workload, r12s, c7cb240 |
-| carrier latency | D + at most 8 cycles | D + 7 | bench workload, r12s, c7cb240 |
-| sample latency | at most 7 cycles | 7 | bench workload, r12s, c7cb240 |
-| outline | 45% utilization, die 5,270,000 to 5,385,000 um2, width over height 1.49 to 1.51 | die 2,825.8 x 1,885.0 um (5.327 mm2), 1.499; 45.3% by scripts/check_floorplan.tcl | r12s, c7cb240 |
-| size | at most the planned 74,000 synthesized cells | 59,735 synthesized; 57,357 without buffers and ties | r12s, c7cb240 |
-| memories | 256x32 macros only | nine 256x32, no 512x32 instance (scripts/check_no_512.sh) | r12s, c7cb240 |
-| coverage | 90% lines and branches | 99.68% lines, 98.78% branches | r12s, c7cb240 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | r12s, c7cb240 |
-| signal layers | met1 to met4 | met1 to met4, no routing violation | r12s, c7cb240 |
-| DRC and LVS | the kit's deck, ports on their nets | 0 violations; LVS passed | r12s, c7cb240 |
-| RTL against the netlist | proof, random cycles where incomplete | passed; 23 of 22,786 points rest on random cycles | r12s, c7cb240 |
-| scan | eight chains, every flop | 7 x 993 on clk_core, 440 on clk_ring; shift check passed on the final netlist | r12s, c7cb240 (make scan-check) |
-| reset | no control output unknown after reset | four-state check passed | r12s, c7cb240 (make four-state) |
-| clock-tree slew (own check) | the SDC's 0.75 ns at every clock-tree pin, each corner and mode | worst 0.577 ns at ss, 11,988 pins; passed | r12s, c7cb240 (make clock-slew) |
-| hand-off views (own checks) | pins, supplies, obstructions, arcs; pin order as planned | passed | r12s, c7cb240 (make views-check, make pin-order-check) |
-| static IR drop | at most 3% per rail | 0.35% (6.3 mV) on VDD at 109.3 mW | r12s, c7cb240 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna, electrical, faults; see above | r12s, c7cb240 |
+| clk_core setup | 12.5 ns at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.115 ns WNS, 0 TNS (func and shift, ss) | r16, 70e6622 |
+| hold | 50 ps uncertainty, every corner | +0.023 ns at ff | r16, 70e6622 |
+| port skew | port registers near the mean arrival: 0.5 ns on clk_core, 1.5 ns on clk_ring | 0.172 ns on clk_core, 0.187 ns on clk_ring (ss) | r16, 70e6622 |
+| clock slew | 150 ps at tt on register clock pins | 87.3 ps, 0 of 7,391 pins over | r16, 70e6622 |
+| clock skew (own check) | 0.5 ns at ss over registers and SRAM clock pins (specification, Clocking) | 0.377 ns at ss, 0.251 at tt, 0.180 at ff | r16, 70e6622 (make clock-skew) |
+| slew and capacitance | Liberty's and the SDC's 0.75 ns | met at every corner and mode | r16, 70e6622 |
+| antenna | the kit's rules | 0 nets over | r16, 70e6622 |
+| carriers a cycle | at least 1.999 | 2.0000 | bench workload, r16, 70e6622 |
+| samples a cycle | at least 3.998 | 4.0000 | bench workload, r16, 70e6622 |
+| carrier latency | D + at most 8 cycles | D + 7 | bench workload, r16, 70e6622 |
+| sample latency | at most 7 cycles | 7 | bench workload, r16, 70e6622 |
+| outline | 45% utilization, die 5,270,000 to 5,385,000 um2, width over height 1.49 to 1.51 | die 2,825.8 x 1,885.0 um (5.327 mm2), 1.499; 45.4% by scripts/check_floorplan.tcl | r16, 70e6622 |
+| size | at most the planned 74,000 synthesized cells | 59,735 synthesized; 57,357 without buffers and ties | r16, 70e6622 |
+| memories | 256x32 macros only | nine 256x32, no 512x32 instance (scripts/check_no_512.sh) | r16, 70e6622 |
+| coverage | 90% lines and branches | 99.68% lines, 98.78% branches | r16, 70e6622 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | r16, 70e6622 |
+| signal layers | met1 to met4 | met1 to met4, no routing violation | r16, 70e6622 |
+| DRC and LVS | the kit's deck, ports on their nets | 0 violations; LVS passed | r16, 70e6622 |
+| RTL against the netlist | proof, random cycles where incomplete | passed; 23 of 7,400 registers' next states rest on random cycles (0 differences in 64 runs of 20,000 cycles) | r16, 70e6622 |
+| scan | eight chains, every flop | 7 x 993 on clk_core, 440 on clk_ring; shift check passed on the final netlist | r16, 70e6622 (make scan-check) |
+| reset | no control output unknown after reset | four-state check passed | r16, 70e6622 (make four-state) |
+| clock-tree slew (own check) | the SDC's 0.75 ns at every clock-tree pin, each corner and mode | worst 0.460 ns at ss, 13,911 pins; passed | r16, 70e6622 (make clock-slew) |
+| hand-off views (own checks) | pins, supplies, obstructions, arcs; pin order as planned | passed | r16, 70e6622 (make views-check, make pin-order-check) |
+| static IR drop | at most 3% per rail | 0.35% (6.3 mV) on VDD, 0.32% on VSS at 110.9 mW | r16, 70e6622 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r16, 70e6622 |
+
+Both latencies hold in the bench's workload run of r16: the carrier path
+delivers each carrier D + 7 cycles after it enters (at most D + 8), and the
+sample path 7 cycles after the IFFT sample (at most 7).
 
 ## Status
 
-Closed on the 45% outline: the outline itself (die area and aspect goals
-passed), routing, setup and hold in both modes at every corner, port skew,
-clock slew at tt (86.5 ps against 150), DRC, LVS, IR drop, power, gate
-simulation, equivalence and the RTL comparison with random starts. The last
-came from an RTL change after freeze: below five MAC units the four
-coefficient banks' table address registers held one value, the flattened
-netlist merged them, and from a random start the RTL could hold a state that
-the netlist could not (runs/r11-closure-on-the-45-percent-outline.rst).
+Closed on the 45% outline, in r16: every sign-off check, and the project's
+own checks (floorplan and utilization, scan shift, four-state, clock-tree
+slew, clock skew, views and pin order). What closed the last classes:
 
-Open:
+* Antenna and electrical: a buffer beside every SRAM input pin, so that no
+  long wire ends on the SRAM's 0.06 um2 gate area, and a second slew repair
+  after the global-route diodes (flow/route.tcl). r12 needed about 5,400
+  diodes and left 6 antenna nets and 236 slew misses; r16 used about 3,370
+  and left none.
+* Clock skew: the routing stage moves leaf arrivals toward one target on
+  global-route parasitics, from both sides (flow/route.tcl). The spread at ss
+  fell from 0.592 ns (r12s) to 0.377 ns.
+* ECO: the stage repairs only what breaks a limit. In r16 both rounds found
+  nothing to repair, so the routed database went to the final stage
+  unchanged.
 
-* Electrical: 236 slew pins at ss on long nets into SRAM address and data
-  pins and their antenna diodes. Global routing repairs slew and capacitance
-  with a 25% margin, but its estimate came out short of the routed wire on
-  these nets. The ECO stage, which repairs them on extracted parasitics, did
-  not finish (next item).
-* Antenna: 6 nets into SRAM address pins, which the route stage's three diode
-  rounds left.
-* ECO stage: both closure runs stopped in the first round on DRT-1231 at a
-  reset pin whose net the repair had freed. The stage now frees the nets
-  around such a pin and routes again, but the router then lays the whole design
-  afresh and stalled at 424 violations in r12 (runs/r11).
-* Clock skew: 0.592 ns at ss against the specification's 0.5 ns. The tree
-  (flow/cts.tcl, flow/clock_branches.tcl) spreads 0.346 ns on placement
-  parasitics and the routed wires add the rest. The fault slow_sram_clock,
-  whose command is the skew check, fails in signoff until the check passes.
-* The release (hand-off views from a signed-off database) has not been made.
+Known weaknesses, none of which fails a check:
+
+* Hold at ff has +0.023 ns, on a scan data input (u_engine/rw_wdata[2] to
+  u_registers/coef_table_wdata[17] SCD). The ECO repairs only real
+  violations, because every reroute in that session has stopped on DRT-1231
+  at a flop's RESET_B pin (r11, r12, r16); a run whose ECO must reroute
+  fails there instead of recovering.
+* The RESET_B access failure itself is not understood.
+* 23 of 7,400 registers' next states (constant-fed tag bits and status bits)
+  are compared on random cycles only.
 
 The RTL is frozen as of run r08, and it changed once since, for the reason
-above (commit dea1c1a).
+given in commit dea1c1a (below five MAC units the four coefficient banks'
+table address registers held one value, and the flattened netlist merged
+them; runs/r11-closure-on-the-45-percent-outline.rst).
 
 Two mutants survive the bench, and a search found no test through the ports
 that can catch either. The engine's idle term '!(|slot_valid)' stuck at 1 is
@@ -99,7 +104,8 @@ clocks the MAC registers on every edge in functional mode, but each register
 there either has its own enable or is read only in cycles that its valid bit
 marks, so only clock power changes. A lockstep simulation against a second
 engine with the enable tied high found no difference at any engine output
-that reaches a port.
+that reaches a port. Neither the proof nor the simulation is in the
+repository.
 
 The SDC sets no limit on clock paths of its own, only the design-wide 0.75 ns,
 which scripts/clock_slew_check.sh reads at every clock-tree pin, each corner
