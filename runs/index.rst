@@ -61,7 +61,7 @@ r14     f2a4a51     2          placement       +1.221    0.000     +0.082    not
 r15     e41afac     2          global route    -         -         -         0         not run     trials on r12's tree: EST-0104,
                                                                                                     a crash in the router; stopped
                                                                                                     after the touch-up
-r16     43fad84     2          global route    +0.182    0.000     +0.048    0         -           clean clone; leaves 4.497-4.769
+r16     43fad84     2          global route    +0.081    0.000     +0.035    0         -           clean clone; leaves 4.497-4.769
                                                                                                     ns after the touch-up; 0 antenna
 r16     43fad84     2          detailed route  +0.421    0.000     +0.008    0         0           typical RC; 0 antenna nets,
                                                                                                     0 slew misses

@@ -55,7 +55,8 @@ Global-route repair resized 876 cells, inserted 232 buffers and 22 hold
 buffers. Diode rounds inserted 2,160, 550, 226, 38 and 12 diodes; the second
 slew repair then found 57 slew and 12 capacitance misses (14 buffers), and
 the last rounds left 0 antenna nets at global route (r12: 20). Global route
-ended at +0.182 ns setup (ss) and +0.048 ns hold (ff).
+ended at +0.081 ns setup (ss) and +0.035 ns hold (ff) on global-route
+parasitics.
 
 Detailed routing ended with 0 violations in 27 iterations. 122 nets broke an
 antenna rule (r12: 149); two diode rounds of 317 and 51 diodes left 0 (r12: 6
