@@ -70,6 +70,8 @@ r16     df09913     2          ECO round 1     see record                       
 r16     1d6637f     2          ECO rounds 1-2  +0.116    0.000     +0.023    0         0           max/min RC; nothing to repair
 r16     70e6622     2          sign-off        +0.115    0.000     +0.023    0         0 (deck)    SIGNOFF PASS, 29 checks; 45.4%;
                                                                                                     clock skew 0.377 ns at ss
+r18     64802a0     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 21 min; 44.1%
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
