@@ -24,8 +24,8 @@ scan_enable  0 in functional mode, 1 in scan shift
 Both clock pins are on the south edge, each with a clkbuf_16 of the block
 beside it. The timing models include the block's own clock latency in their
 arcs. From the pin to the mean register it is 4.31, 2.39 and 1.59 ns on
-clk_core and 1.86, 1.06 and 0.71 ns on clk_ring at ss, tt and ff (views of run
-r16). Both resets are released
+clk_core and 1.86, 1.06 and 0.71 ns on clk_ring at ss, tt and ff (views of the
+release run r17; r16 gave the same). Both resets are released
 through synchronizers inside the block, and test_mode bypasses them so that the
 tester drives the resets directly.
 
@@ -111,7 +111,7 @@ block met4 straps and met1 rails carry the supplies down. The block uses no met5
 for signals.
 
 The block's static IR drop is 0.35% on VDD (6.3 mV) and 0.32% on VSS at
-110.9 mW (run r16), against the limit of 3% per rail.
+110.9 mW (runs r16 and r17), against the limit of 3% per rail.
 The figure takes 6 mW for each of the nine macros (54 mW) as the estimate of
 their power. That limit is the block's share, and the chip's own drop up to the
 strap ends adds to it.

@@ -72,10 +72,16 @@ r16     70e6622     2          sign-off        +0.115    0.000     +0.023    0  
                                                                                                     clock skew 0.377 ns at ss
 r18     64802a0     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 21 min; 44.1%
+r17     70e6622     2          sign-off        +0.115    0.000     +0.023    0         0 (deck)    make signoff in a fresh clone at
+                                                                                                    one commit; SIGNOFF PASS, 29
+                                                                                                    checks; equal to r16
+r17     bc29139     2          release         +0.115    0.000     +0.023    0         0 (deck)    --release on r17's results:
+                                                                                                    SIGNOFF PASS, 31 checks, nothing
+                                                                                                    open; release 1.0
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
 r05-global-route-overflow.rst, r06-clock-tree-and-route.rst,
 r07-ci-placement.rst, r08-first-routed-layout.rst, r10-clock-tree-rebuild.rst,
 r11-closure-on-the-45-percent-outline.rst, r15-route-stage-trials.rst,
-r16-clean-run-with-route-touch-up.rst.
+r16-clean-run-with-route-touch-up.rst, r17-release-1.0.rst.

@@ -9,62 +9,67 @@ SystemVerilog and laid out with OpenROAD.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of run r16 on the 45% outline (met2 red, met3 green, met4
-brown, met5 straps and cell outlines as frames; met1 left out), drawn from its
-GDS by the commands of `make picture`. The placed floorplan is in
-doc/floorplan.png.
+The released layout (run r17, release 1.0) on the 45% outline: met2 red,
+met3 green, met4 brown, met5 straps and cell outlines as frames, met1 left
+out, drawn from the GDS by the commands of `make picture`. The placed
+floorplan is in doc/floorplan.png.
 
 ## Targets and results
 
-The block is **signed off**: run r16 ended SIGNOFF PASS with 29 checks passed
-and none failed or pending (not applicable: lock, because the run's clone had
-no locked limits beside it to compare with; frozen, rebuilt, levels and
-record, which have nothing to judge in this configuration). r16 is
-`make signoff` in a fresh clone with build/ a link to an empty folder; the
-routing and ECO scripts changed while it ran, so its stages come from commits
-02a7527 (synthesis to clock tree), 43fad84 (routing), 1d6637f (ECO, final,
-views) and 70e6622 (own checks, sign-off), and the files each stage reads did
-not change after it (runs/r16-clean-run-with-route-touch-up.rst). Its figures
-are recorded in runs/signoff.csv. The timing figures rest on the SRAM's
-typical-only Liberty with a 10% derate, so they are estimates.
+The block is **signed off** and released as 1.0. Run r17 is `make signoff`
+in a fresh clone at commit 70e6622 with build/ a link to an empty folder, and
+it ended SIGNOFF PASS with 29 checks passed and none failed or pending. The
+release run, `signoff run signoff/cluny_ntx.toml --release` on r17's results
+from the project's checkout at commit bc29139, ended SIGNOFF PASS with 31 checks passed, the lock and the
+recorded figures among them, and nothing open. bc29139
+differs from 70e6622 only in documents and run records
+(runs/r17-release-1.0.rst). r17 repeats run r16, the first run to pass, figure
+for figure; in r16 the routing and ECO scripts changed while it ran
+(runs/r16-clean-run-with-route-touch-up.rst). In r17 the lock check was not
+applicable, because the clone had no locked limits beside it; the release run
+compared them and passed. The figures are recorded in runs/signoff.csv. The
+timing figures rest on the SRAM's typical-only Liberty with a 10% derate, so
+they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core setup | 12.5 ns at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.115 ns WNS, 0 TNS (func and shift, ss) | r16, 70e6622 |
-| hold | 50 ps uncertainty, every corner | +0.023 ns at ff | r16, 70e6622 |
-| port skew | port registers near the mean arrival: 0.5 ns on clk_core, 1.5 ns on clk_ring | 0.172 ns on clk_core, 0.187 ns on clk_ring (ss) | r16, 70e6622 |
-| clock slew | 150 ps at tt on register clock pins | 87.3 ps, 0 of 7,391 pins over | r16, 70e6622 |
-| clock skew (own check) | 0.5 ns at ss over registers and SRAM clock pins (specification, Clocking) | 0.377 ns at ss, 0.251 at tt, 0.180 at ff | r16, 70e6622 (make clock-skew) |
-| slew and capacitance | Liberty's and the SDC's 0.75 ns | met at every corner and mode | r16, 70e6622 |
-| antenna | the kit's rules | 0 nets over | r16, 70e6622 |
-| carriers a cycle | at least 1.999 | 2.0000 | bench workload, r16, 70e6622 |
-| samples a cycle | at least 3.998 | 4.0000 | bench workload, r16, 70e6622 |
-| carrier latency | D + at most 8 cycles | D + 7 | bench workload, r16, 70e6622 |
-| sample latency | at most 7 cycles | 7 | bench workload, r16, 70e6622 |
-| outline | 45% utilization, die 5,270,000 to 5,385,000 um2, width over height 1.49 to 1.51 | die 2,825.8 x 1,885.0 um (5.327 mm2), 1.499; 45.4% by scripts/check_floorplan.tcl | r16, 70e6622 |
-| size | at most the planned 74,000 synthesized cells | 59,735 synthesized; 57,357 without buffers and ties | r16, 70e6622 |
-| memories | 256x32 macros only | nine 256x32, no 512x32 instance (scripts/check_no_512.sh) | r16, 70e6622 |
-| coverage | 90% lines and branches | 99.68% lines, 98.78% branches | r16, 70e6622 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | r16, 70e6622 |
-| signal layers | met1 to met4 | met1 to met4, no routing violation | r16, 70e6622 |
-| DRC and LVS | the kit's deck, ports on their nets | 0 violations; LVS passed | r16, 70e6622 |
-| RTL against the netlist | proof, random cycles where incomplete | passed; 23 of 7,400 registers' next states rest on random cycles (0 differences in 64 runs of 20,000 cycles) | r16, 70e6622 |
-| scan | eight chains, every flop | 7 x 993 on clk_core, 440 on clk_ring; shift check passed on the final netlist | r16, 70e6622 (make scan-check) |
-| reset | no control output unknown after reset | four-state check passed | r16, 70e6622 (make four-state) |
-| clock-tree slew (own check) | the SDC's 0.75 ns at every clock-tree pin, each corner and mode | worst 0.460 ns at ss, 13,911 pins; passed | r16, 70e6622 (make clock-slew) |
-| hand-off views (own checks) | pins, supplies, obstructions, arcs; pin order as planned | passed | r16, 70e6622 (make views-check, make pin-order-check) |
-| static IR drop | at most 3% per rail | 0.35% (6.3 mV) on VDD, 0.32% on VSS at 110.9 mW | r16, 70e6622 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r16, 70e6622 |
+| clk_core setup | 12.5 ns at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.115 ns WNS, 0 TNS (func and shift, ss) | r17, 70e6622 |
+| hold | 50 ps uncertainty, every corner | +0.023 ns at ff | r17, 70e6622 |
+| port skew | port registers near the mean arrival: 0.5 ns on clk_core, 1.5 ns on clk_ring | 0.172 ns on clk_core, 0.187 ns on clk_ring (ss) | r17, 70e6622 |
+| clock slew | 150 ps at tt on register clock pins | 87.3 ps, 0 of 7,391 pins over | r17, 70e6622 |
+| clock skew (own check) | 0.5 ns at ss over registers and SRAM clock pins (specification, Clocking) | 0.377 ns at ss, 0.251 at tt, 0.180 at ff | r17, 70e6622 (make clock-skew) |
+| slew and capacitance | Liberty's and the SDC's 0.75 ns | met at every corner and mode | r17, 70e6622 |
+| antenna | the kit's rules | 0 nets over | r17, 70e6622 |
+| carriers a cycle | at least 1.999 | 2.0000 | bench workload, r17, 70e6622 |
+| samples a cycle | at least 3.998 | 4.0000 | bench workload, r17, 70e6622 |
+| carrier latency | D + at most 8 cycles | D + 7 | bench workload, r17, 70e6622 |
+| sample latency | at most 7 cycles | 7 | bench workload, r17, 70e6622 |
+| outline | 45% utilization, die 5,270,000 to 5,385,000 um2, width over height 1.49 to 1.51 | die 2,825.8 x 1,885.0 um (5.327 mm2), 1.499; 45.4% by scripts/check_floorplan.tcl | r17, 70e6622 |
+| size | at most the planned 74,000 synthesized cells | 59,735 synthesized; 57,357 without buffers and ties | r17, 70e6622 |
+| memories | 256x32 macros only | nine 256x32, no 512x32 instance (scripts/check_no_512.sh) | r17, 70e6622 |
+| coverage | 90% lines and branches | 99.68% lines, 98.78% branches | r17, 70e6622 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | r17, 70e6622 |
+| signal layers | met1 to met4 | met1 to met4, no routing violation | r17, 70e6622 |
+| DRC and LVS | the kit's deck, ports on their nets | 0 violations; LVS passed | r17, 70e6622 |
+| RTL against the netlist | proof, random cycles where incomplete | passed; 23 of 7,400 registers' next states rest on random cycles (0 differences in 64 runs of 20,000 cycles) | r17, 70e6622 |
+| scan | eight chains, every flop | 7 x 993 on clk_core, 440 on clk_ring; shift check passed on the final netlist | r17, 70e6622 (make scan-check) |
+| reset | no control output unknown after reset | four-state check passed | r17, 70e6622 (make four-state) |
+| clock-tree slew (own check) | the SDC's 0.75 ns at every clock-tree pin, each corner and mode | worst 0.460 ns at ss, 13,911 pins; passed | r17, 70e6622 (make clock-slew) |
+| hand-off views (own checks) | pins, supplies, obstructions, arcs; pin order as planned | passed | r17, 70e6622 (make views-check, make pin-order-check) |
+| static IR drop | at most 3% per rail | 0.35% (6.3 mV) on VDD, 0.32% on VSS at 110.9 mW | r17, 70e6622 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r17, 70e6622 |
+| release | the release bars, nothing open | SIGNOFF PASS with the release bars, 31 checks, nothing open | r17 release run, bc29139 |
 
-Both latencies hold in the bench's workload run of r16: the carrier path
+Both latencies hold in the bench's workload run of r17: the carrier path
 delivers each carrier D + 7 cycles after it enters (at most D + 8), and the
 sample path 7 cycles after the IFFT sample (at most 7).
 
 ## Status
 
-Closed on the 45% outline, in r16: every sign-off check, and the project's
-own checks (floorplan and utilization, scan shift, four-state, clock-tree
-slew, clock skew, views and pin order). What closed the last classes:
+Closed on the 45% outline, in r16 and again in r17: every sign-off check,
+and the project's own checks (floorplan and utilization, scan shift,
+four-state, clock-tree slew, clock skew, views and pin order). What closed
+the last classes:
 
 * Antenna and electrical: a buffer beside every SRAM input pin, so that no
   long wire ends on the SRAM's 0.06 um2 gate area, and a second slew repair
@@ -74,8 +79,8 @@ slew, clock skew, views and pin order). What closed the last classes:
 * Clock skew: the routing stage moves leaf arrivals toward one target on
   global-route parasitics, from both sides (flow/route.tcl). The spread at ss
   fell from 0.592 ns (r12s) to 0.377 ns.
-* ECO: the stage repairs only what breaks a limit. In r16 both rounds found
-  nothing to repair, so the routed database went to the final stage
+* ECO: the stage repairs only what breaks a limit. In r16 and r17 both rounds
+  found nothing to repair, so the routed database went to the final stage
   unchanged.
 
 Known weaknesses, none of which fails a check:
@@ -86,6 +91,11 @@ Known weaknesses, none of which fails a check:
   at a flop's RESET_B pin (r11, r12, r16); a run whose ECO must reroute
   fails there instead of recovering.
 * The RESET_B access failure itself is not understood.
+* The touch-up adds about 940 delay cells to the clock tree. With them and
+  the 427 SRAM input buffers, power reads 110.9 mW at tt against r12s's
+  109.3 mW; the share of each was not measured. flow/route.tcl finds leaves with code
+  close to that of flow/clock_branches.tcl; they were not merged, to keep the
+  released tree stage as it ran.
 * 23 of 7,400 registers' next states (constant-fed tag bits and status bits)
   are compared on random cycles only.
 
