@@ -20,9 +20,9 @@ The block is **signed off** and released as 1.0. Run r17 is `make signoff`
 in a fresh clone at commit 70e6622 with build/ a link to an empty folder, and
 it ended SIGNOFF PASS with 29 checks passed and none failed or pending. The
 release run, `signoff run signoff/cluny_ntx.toml --release` on r17's results
-from the project's checkout at commit bc29139, ended SIGNOFF PASS with 31 checks passed, the lock and the
-recorded figures among them, and nothing open. bc29139
-differs from 70e6622 only in documents and run records
+from the project's checkout at commit bc29139, ended SIGNOFF PASS with 31
+checks passed, the lock and the recorded figures among them, and nothing
+open. bc29139 differs from 70e6622 only in documents and run records
 (runs/r17-release-1.0.rst). r17 repeats run r16, the first run to pass, figure
 for figure; in r16 the routing and ECO scripts changed while it ran
 (runs/r16-clean-run-with-route-touch-up.rst). In r17 the lock check was not
