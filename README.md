@@ -11,8 +11,9 @@ SystemVerilog and laid out with OpenROAD.
 
 The released layout (run r17, release 1.0) on the 45% outline: met2 red,
 met3 green, met4 brown, met5 straps and cell outlines as frames, met1 left
-out, drawn from the GDS by the commands of `make picture`. The placed
-floorplan is in doc/floorplan.png.
+out. The picture was drawn from r16's GDS by the commands of `make picture`;
+drawn from r17's GDS it is byte-identical. The placed floorplan is in
+doc/floorplan.png.
 
 ## Targets and results
 
