@@ -61,7 +61,7 @@ they are estimates.
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r17, 70e6622 |
 | release | the release bars, nothing open | SIGNOFF PASS with the release bars, 31 checks, nothing open | r17 release run, bc29139 |
 
-Both latencies hold in the bench's workload run of r17: the carrier path
+Both latencies hold in the bench's workload run of r17 (commit 70e6622): the carrier path
 delivers each carrier D + 7 cycles after it enters (at most D + 8), and the
 sample path 7 cycles after the IFFT sample (at most 7).
 
@@ -74,38 +74,42 @@ the last classes:
 
 * Antenna and electrical: a buffer beside every SRAM input pin, so that no
   long wire ends on the SRAM's 0.06 um2 gate area, and a second slew repair
-  after the global-route diodes (flow/route.tcl). r12 needed about 5,400
-  diodes and left 6 antenna nets and 236 slew misses; r16 used about 3,370
-  and left none.
+  after the global-route diodes (flow/route.tcl). r12 (c7cb240) needed about
+  5,400 diodes and left 6 antenna nets and 236 slew misses (r12s, c7cb240);
+  r16 (route at 43fad84) and r17 (70e6622) used about 3,370 and left none.
 * Clock skew: the routing stage moves leaf arrivals toward one target on
   global-route parasitics, from both sides (flow/route.tcl). The spread at ss
-  fell from 0.592 ns (r12s) to 0.377 ns.
+  fell from 0.592 ns (r12s, c7cb240) to 0.377 ns (r17, 70e6622).
 * ECO: the stage repairs only what breaks a limit. In r16 and r17 both rounds
   found nothing to repair, so the routed database went to the final stage
   unchanged.
 
-Known weaknesses, none of which fails a check:
+Open: nothing fails and nothing is pending (signoff/pending is empty). The
+known weaknesses below fail no check and are open work:
 
-* Hold at ff has +0.023 ns, on a scan data input (u_engine/rw_wdata[2] to
-  u_registers/coef_table_wdata[17] SCD). The ECO repairs only real
+* Hold at ff has +0.023 ns (r17, 70e6622), on a scan data input
+  (u_engine/rw_wdata[2] to u_registers/coef_table_wdata[17] SCD). The ECO repairs only real
   violations, because every reroute in that session has stopped on DRT-1231
-  at a flop's RESET_B pin (r11, r12, r16); a run whose ECO must reroute
+  at a flop's RESET_B pin (r11 at bb47f08, r12 at c7cb240, r16 at df09913);
+  a run whose ECO must reroute
   fails there instead of recovering.
 * The RESET_B access failure itself is not understood.
 * The touch-up adds about 940 delay cells to the clock tree. With them and
-  the 427 SRAM input buffers, power reads 110.9 mW at tt against r12s's
-  109.3 mW; the share of each was not measured. flow/route.tcl finds leaves with code
-  close to that of flow/clock_branches.tcl; they were not merged, to keep the
-  released tree stage as it ran.
+  the 427 SRAM input buffers, power reads 110.9 mW at tt (r17, 70e6622)
+  against 109.3 mW (r12s, c7cb240); the share of each was not measured.
+  flow/route.tcl finds leaves with code close to that of
+  flow/clock_branches.tcl; they were not merged, to keep the released tree
+  stage as it ran.
 * 23 of 7,400 registers' next states (constant-fed tag bits and status bits)
-  are compared on random cycles only.
+  are compared on random cycles only (r17, 70e6622).
 
 The RTL is frozen as of run r08, and it changed once since, for the reason
 given in commit dea1c1a (below five MAC units the four coefficient banks'
 table address registers held one value, and the flattened netlist merged
 them; runs/r11-closure-on-the-45-percent-outline.rst).
 
-Two mutants survive the bench, and a search found no test through the ports
+Two mutants survive the bench (93.3% of all and 100% of control mutants
+caught in r17, 70e6622), and a search found no test through the ports
 that can catch either. The engine's idle term '!(|slot_valid)' stuck at 1 is
 implied by the started and MAC-busy terms in every state reachable after
 reset (a k-induction proof at MAC_UNITS 2 to 6 in a scratch copy, not kept in
