@@ -88,11 +88,11 @@ Open: nothing fails and nothing is pending (signoff/pending is empty). The
 known weaknesses below fail no check and are open work:
 
 * Hold at ff has +0.023 ns (r17, 70e6622), on a scan data input
-  (u_engine/rw_wdata[2] to u_registers/coef_table_wdata[17] SCD). The ECO repairs only real
-  violations, because every reroute in that session has stopped on DRT-1231
-  at a flop's RESET_B pin (r11 at bb47f08, r12 at c7cb240, r16 at df09913);
-  a run whose ECO must reroute
-  fails there instead of recovering.
+  (u_engine/rw_wdata[2] to u_registers/coef_table_wdata[17] SCD). The ECO
+  repairs only real violations, because every reroute in that session has
+  stopped on DRT-1231 at a flop's RESET_B pin (r11 at bb47f08, r12 at
+  c7cb240, r16 at df09913); a run whose ECO must reroute fails there instead
+  of recovering.
 * The RESET_B access failure itself is not understood.
 * The touch-up adds about 940 delay cells to the clock tree. With them and
   the 427 SRAM input buffers, power reads 110.9 mW at tt (r17, 70e6622)
