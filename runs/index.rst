@@ -78,6 +78,8 @@ r17     70e6622     2          sign-off        +0.115    0.000     +0.023    0  
 r17     bc29139     2          release         +0.115    0.000     +0.023    0         0 (deck)    --release on r17's results:
                                                                                                     SIGNOFF PASS, 31 checks, nothing
                                                                                                     open; release 1.0
+r19     e1ab29c     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 18 min; 44.1%
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
