@@ -6,7 +6,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG := signoff/cluny_ntx.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench-units ci signoff-ci early picture sources signoff
+.PHONY: all cases model-test bench-units ci signoff-ci early picture sources signoff signoff-all
 
 all: place
 
@@ -28,7 +28,7 @@ signoff-ci:
 early: build/place/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/place/placed.odb --out build/signoff_early
 
-ci: signoff-ci early floorplan-check
+ci: signoff-ci signoff-ci-rev2 early floorplan-check
 
 # SIGN-OFF OF THE LEVEL
 # The whole flow to GDS and the hand-off views, the project's own checks on
@@ -37,6 +37,11 @@ signoff: views
 	scripts/check_no_512.sh $(SYNTH_RESULTS)/1_2_yosys.v build/final/final.v
 	$(MAKE) floorplan-check-final scan-check four-state clock-slew clock-skew views-check pin-order-check
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# Release 1.0's flow and sign-off, then the ECO of revision 0x02 and its own.
+signoff-all:
+	$(MAKE) signoff
+	$(MAKE) rev2-signoff
 
 # GENERATED FILES
 # Both are committed: the pictures for the README, the feed points for sign-off.
@@ -51,3 +56,4 @@ sources: build/floorplan/pdn.odb
 include flow/flow.mk
 include flow/finish.mk
 include flow/checks.mk
+include eco/eco.mk

@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Scan, taps, the clock tree and repair add about 30% to the synthesized
-# cell area, and the core is sized so that the final layout is at 45%.
+# Scan, taps, the clock tree and repair grow the synthesized cell area 1.44
+# times (r08), and the core is sized so that the final layout is at 45%.
 set allowance 1.44
 set utilization 0.45
 set core_area [expr {($allowance * $cell_area + $macro_area) / $utilization}]
@@ -113,7 +113,8 @@ cut_rows -halo_width_x 2 -halo_width_y 2
 # CHANNEL BLOCKAGES
 # The placer would fill the channels between macros with logic, and the
 # global router then overflows at their mouths. The south gap under column 4
-# stays open for the registers and the ring node.
+# stays open for the clock port buffers, the reset synchronizers and the ring
+# and test port registers.
 proc soft_blockage {block dbu x0 y0 x1 y1} {
   set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
@@ -139,8 +140,7 @@ foreach row {north south} {
 # PINS
 # Mapper west and AFE east, both level with the spine. IFFT north above
 # column 4, carriers in its west half and samples in its east half. Ring,
-# test, clocks and resets south below column 4, where the registers and the
-# ring node sit.
+# test, clocks and resets south below column 4, beside their port registers.
 set spine_y0 [expr {$south_y + $macro_height}]
 set spine_y1 $north_y
 set column4_x0 [dict get $column_x 4]

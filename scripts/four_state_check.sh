@@ -13,8 +13,9 @@ for tool in iverilog vvp python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "design.json has no file list"
+design=${DESIGN:-design.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "$design has no file list"
 for file in $rtl "$sram" tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/four_state_tb.sv; do
   [ -s "$file" ] || fail "$file missing"
 done

@@ -1,0 +1,409 @@
+#!/usr/bin/env python3
+"""Functional patch from two synthesized netlists onto a routed netlist.
+
+Compares the released and the patched synthesized netlists endpoint by
+endpoint (register and clock gate inputs, SRAM inputs, output ports), then
+copies the new fan-in cone of every changed endpoint onto the routed netlist,
+reusing each routed net that computes the same structure. Writes the patch as
+Tcl data for eco/functional_eco.tcl and a report of the changed cones.
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from collections import Counter, defaultdict
+
+PREFIX = "sky130_fd_sc_hd__"
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "COUT", "SUM", "GCLK", "HI", "LO", "dout0", "dout1"}
+ENDPOINT_PINS = {"D", "DE", "RESET_B", "SET_B", "GATE", "SCE", "csb0", "csb1", "web0",
+                 "wmask0", "addr0", "addr1", "din0"}
+SEQUENTIAL = re.compile(r"^(s?df|s?edf|dl|sdl)")
+BUFFER = re.compile(r"^(buf|clkbuf|dlygate|clkdlybuf|dlymetal|probe)")
+INVERTER = re.compile(r"^(inv|clkinv)")
+SYMMETRIC = re.compile(r"^(and|or|nand|nor|xor|xnor)\d$")
+PHYSICAL = re.compile(r"^(diode|fill|decap|tapvpwrvgnd|tap)")
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", re.S)
+
+
+def base_name(master):
+    name = master[len(PREFIX):] if master.startswith(PREFIX) else master
+    return re.sub(r"_\d+$", "", name)
+
+
+def split_bits(text):
+    text = text.strip()
+    if text.startswith("{"):
+        return [bit.strip() for bit in text[1:-1].split(",")]
+    return [text]
+
+
+def clean(name):
+    """Database form of a Verilog name: an escaped name keeps its brackets
+    escaped, a bit of a declared bus does not."""
+    if name.startswith("\\"):
+        return name[1:].replace("[", "\\[").replace("]", "\\]")
+    return name
+
+
+class Netlist:
+    def __init__(self, path):
+        self.cells = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.inputs = set()
+        self.outputs = set()
+        text = open(path).read()
+        body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            keyword = statement.split(None, 1)[0]
+            if keyword in ("input", "output"):
+                self.declare_port(keyword, statement)
+                continue
+            if keyword in ("wire", "assign"):
+                if keyword == "assign":
+                    raise SystemExit(f"cone_patch: assign not handled: {statement[:80]}")
+                continue
+            match = INSTANCE.match(statement)
+            if not match:
+                raise SystemExit(f"cone_patch: unparsed statement: {statement[:80]}")
+            master, instance, connections = match.group(1), clean(match.group(2)), match.group(3)
+            pins = {}
+            for pin, net in CONNECTION.findall(connections):
+                bits = split_bits(net)
+                if len(bits) == 1:
+                    pins[pin] = clean(bits[0])
+                else:
+                    for index, bit in enumerate(reversed(bits)):
+                        pins[f"{pin}[{index}]"] = clean(bit)
+            self.cells[instance] = (master, pins)
+            for pin, net in pins.items():
+                if not net or net.startswith(("1'b", "1'h")):
+                    continue
+                if pin.split("[")[0] in OUTPUT_PINS:
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads[net].append((instance, pin))
+
+    def declare_port(self, keyword, statement):
+        match = re.match(r"(input|output)\s*(\[(\d+):(\d+)\])?\s*(\S+)", statement)
+        width, name = match.group(2), clean(match.group(5))
+        names = [name]
+        if width:
+            high, low = int(match.group(3)), int(match.group(4))
+            names = [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+        (self.inputs if keyword == "input" else self.outputs).update(names)
+
+    def kind(self, instance):
+        master = self.cells[instance][0]
+        if not master.startswith(PREFIX):
+            return "macro"
+        base = base_name(master)
+        if SEQUENTIAL.match(base):
+            return "sequential"
+        if PHYSICAL.match(base):
+            return "physical"
+        return "logic"
+
+    def endpoints(self):
+        points = {}
+        for instance, (master, pins) in self.cells.items():
+            if self.kind(instance) in ("sequential", "macro"):
+                for pin, net in pins.items():
+                    if pin.split("[")[0] in ENDPOINT_PINS:
+                        points[(instance, pin)] = net
+        for port in self.outputs:
+            points[("PORT", port)] = port
+        return points
+
+
+class Hasher:
+    """Structural keys: buffers are transparent, sizes are ignored and
+    inverter pairs cancel, so resizing and buffering leave keys unchanged."""
+
+    def __init__(self, table):
+        self.table = table
+
+    def intern(self, key):
+        return self.table.setdefault(key, len(self.table))
+
+    def run(self, netlist):
+        memo = {}
+        inverse = {}
+
+        def key_of(net):
+            if net in memo:
+                return memo[net]
+            if net.startswith(("1'b", "1'h")):
+                result = self.intern(("CONST", net[-1]))
+            elif net not in netlist.driver:
+                result = self.intern(("PI", net) if net in netlist.inputs else ("FLOAT", net))
+            else:
+                instance, pin = netlist.driver[net]
+                master, pins = netlist.cells[instance]
+                kind = netlist.kind(instance)
+                base = base_name(master)
+                if kind in ("sequential", "macro"):
+                    result = self.intern(("Q", instance, pin))
+                elif base == "conb":
+                    result = self.intern(("CONST", "1" if pin == "HI" else "0"))
+                elif BUFFER.match(base):
+                    result = key_of(pins["A"])
+                elif INVERTER.match(base):
+                    inner = key_of(pins["A"])
+                    result = inverse[inner] if inner in inverse else self.intern(("INV", inner))
+                    inverse[result] = inner
+                else:
+                    inputs = [(p, key_of(n)) for p, n in sorted(pins.items())
+                              if p.split("[")[0] not in OUTPUT_PINS]
+                    if SYMMETRIC.match(base) and all(len(p) == 1 for p, _ in inputs):
+                        inputs = [("*", k) for k in sorted(k for _, k in inputs)]
+                    result = self.intern((base, pin, tuple(inputs)))
+            memo[net] = result
+            return result
+
+        sys.setrecursionlimit(1000000)
+        for net in list(netlist.driver) + list(netlist.inputs):
+            key_of(net)
+        return memo
+
+
+def port_name(text):
+    return "\\" + re.sub(r"\s", "_", text) + " "
+
+
+def write_cone_module(netlist, module, points, path, tag):
+    """The cones of the given endpoints as one combinational module: register,
+    macro and port leaves become inputs and the endpoints become outputs."""
+    cells, leaves, seen = [], set(), set()
+    names = {}
+
+    def net_name(net):
+        if net not in names:
+            names[net] = f"{tag}_{len(names)}"
+        return names[net]
+
+    def walk(net):
+        if net in seen:
+            return
+        seen.add(net)
+        if net.startswith(("1'b", "1'h")):
+            return
+        driver = netlist.driver.get(net)
+        if driver is None or netlist.kind(driver[0]) in ("sequential", "macro"):
+            leaves.add(net)
+            return
+        master, pins = netlist.cells[driver[0]]
+        cells.append((master, pins))
+        for pin, input_net in pins.items():
+            if pin.split("[")[0] not in OUTPUT_PINS:
+                walk(input_net)
+
+    for point in points:
+        walk(point[1])
+
+    def leaf_port(net):
+        driver = netlist.driver.get(net)
+        return port_name(f"q:{driver[0]}:{driver[1]}" if driver else f"pi:{net}")
+
+    def ref(net):
+        if net.startswith(("1'b", "1'h")):
+            return net
+        return leaf_port(net) if net in leaves else net_name(net)
+
+    lines = [f"module {module} ("]
+    ports = [f"  input {leaf_port(net)}" for net in sorted(leaves)]
+    ports += [f"  output {port_name(f'd:{point[0][0]}:{point[0][1]}')}" for point in points]
+    lines.append(",\n".join(ports) + ");")
+    for net in sorted(names):
+        if net not in leaves:
+            lines.append(f"  wire {names[net]};")
+    for index, (master, pins) in enumerate(cells):
+        connections = ", ".join(f".{pin}({ref(net)})" for pin, net in pins.items())
+        lines.append(f"  {master} {tag}_cell_{index} ({connections});")
+    for point in points:
+        lines.append(f"  assign {port_name(f'd:{point[0][0]}:{point[0][1]}')} = {ref(point[1])};")
+    lines.append("endmodule")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def unproven_endpoints(released, patched, points, folder, liberty):
+    """Proves each structurally changed endpoint equal or not with Yosys's
+    equiv_simple; returns the endpoints that are not proven equal."""
+    write_cone_module(released, "released", [(p, n) for p, n in points["released"]],
+                      os.path.join(folder, "released_cones.v"), "r")
+    write_cone_module(patched, "patched", [(p, n) for p, n in points["patched"]],
+                      os.path.join(folder, "patched_cones.v"), "p")
+    script = os.path.join(folder, "cones.ys")
+    open(script, "w").write(
+        f"read_liberty -ignore_miss_func {liberty}\n"
+        f"read_verilog {folder}/released_cones.v {folder}/patched_cones.v\n"
+        "hierarchy -check\nflatten\nopt_clean\n"
+        "equiv_make released patched equiv\nhierarchy -top equiv\n"
+        "equiv_simple -undef\nequiv_status\n")
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(folder, "cones.log"), "-s", script],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"cone_patch: yosys failed: {result.stderr[-2000:]}")
+    log = open(os.path.join(folder, "cones.log")).read()
+    found = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven", log)
+    if not found:
+        raise SystemExit("cone_patch: no equiv_status summary in the Yosys log")
+    unproven = set()
+    for line in log.splitlines():
+        match = re.search(r"Unproven \$equiv \S+: \\d:(\S+):(\w+)_gold ", line)
+        if match:
+            unproven.add((match.group(1), match.group(2)))
+    total, proven = int(found.group(1)), int(found.group(2))
+    if total < len(points["patched"]) or len(unproven) != total - proven:
+        raise SystemExit(f"cone_patch: equiv_status lists {total} points, {len(unproven)} unproven read")
+    return unproven, total, proven
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("released")
+    parser.add_argument("patched")
+    parser.add_argument("routed")
+    parser.add_argument("--prefix", default="eco_rev2")
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--liberty", required=True)
+    arguments = parser.parse_args()
+
+    released = Netlist(arguments.released)
+    patched = Netlist(arguments.patched)
+    routed = Netlist(arguments.routed)
+    table = {}
+    hasher = Hasher(table)
+    released_keys = hasher.run(released)
+    patched_keys = hasher.run(patched)
+    routed_keys = hasher.run(routed)
+
+    report = []
+
+    # REGISTERS AND MACROS
+    released_state = {i: c[0] for i, c in released.cells.items() if released.kind(i) in ("sequential", "macro")}
+    patched_state = {i: c[0] for i, c in patched.cells.items() if patched.kind(i) in ("sequential", "macro")}
+    missing = sorted(set(released_state) ^ set(patched_state))
+    retyped = sorted(i for i in set(released_state) & set(patched_state)
+                     if base_name(released_state[i]) != base_name(patched_state[i]))
+    if missing or retyped:
+        raise SystemExit(f"cone_patch: registers differ: {missing[:10]} {retyped[:10]}")
+    report.append(f"registers and macros in both netlists: {len(patched_state)}")
+
+    # CHANGED ENDPOINTS
+    released_points = released.endpoints()
+    patched_points = patched.endpoints()
+    changed = []
+    for point, net in sorted(patched_points.items()):
+        old = released_points.get(point)
+        old_key = released_keys.get(old) if old else None
+        if old_key != patched_keys.get(net):
+            changed.append(point)
+    report.append(f"endpoints compared: {len(patched_points)}, structure changed: {len(changed)}")
+
+    # FUNCTION OF THE CHANGED STRUCTURES
+    folder = os.path.dirname(os.path.abspath(arguments.report))
+    points = {"released": [(p, released_points[p]) for p in changed],
+              "patched": [(p, patched_points[p]) for p in changed]}
+    unproven, total, proven = unproven_endpoints(released, patched, points, folder, arguments.liberty)
+    report.append(f"equivalence of those cones: {proven} of {total} proven equal, {len(unproven)} changed")
+    changed = [p for p in changed if p in unproven]
+
+    # ROUTED COUNTERPARTS
+    routed_points = routed.endpoints()
+    for point in changed:
+        if point not in routed_points:
+            raise SystemExit(f"cone_patch: endpoint {point} not in the routed netlist")
+        routed_key = routed_keys.get(routed_points[point])
+        released_key = released_keys.get(released_points[point])
+        if routed_key != released_key:
+            raise SystemExit(f"cone_patch: routed endpoint {point} does not match the released netlist")
+
+    # NEW CONES
+    # Every routed net is a candidate for reuse. A driver that is a logic gate is
+    # preferred to a buffer's output, and a port's own net is never reused.
+    available = {}
+    for net, key in routed_keys.items():
+        if net in routed.inputs:
+            continue
+        driver = routed.driver.get(net)
+        rank = 1
+        if driver:
+            base = base_name(routed.cells[driver[0]][0])
+            rank = 0 if not BUFFER.match(base) else 1
+        if key not in available or rank < available[key][0]:
+            available[key] = (rank, net)
+
+    added = []
+    realized = {}
+    count = Counter()
+
+    def realize(net, place):
+        key = patched_keys[net]
+        if key in available:
+            return available[key][1]
+        if key in realized:
+            return realized[key]
+        instance, pin = patched.driver[net]
+        master, pins = patched.cells[instance]
+        if patched.kind(instance) != "logic":
+            raise SystemExit(f"cone_patch: no routed net for {net} driven by {instance}")
+        # Buffers are left out; the repair after placement buffers what needs it.
+        if BUFFER.match(base_name(master)):
+            return realize(pins["A"], place)
+        count["cells"] += 1
+        name = f"{arguments.prefix}_cell_{count['cells']}"
+        outputs = {}
+        for output_pin, output_net in pins.items():
+            if output_pin in OUTPUT_PINS:
+                outputs[output_pin] = f"{arguments.prefix}_net_{count['cells']}_{output_pin}"
+                realized[patched_keys[output_net]] = outputs[output_pin]
+        connections = dict(outputs)
+        for input_pin, input_net in sorted(pins.items()):
+            if input_pin not in OUTPUT_PINS:
+                connections[input_pin] = realize(input_net, place)
+        added.append((name, master, connections, place, instance))
+        return realized[key]
+
+    rewired = []
+    for point in changed:
+        place = point[0] if point[0] != "PORT" else None
+        new_net = realize(patched_points[point], place)
+        rewired.append((point, routed_points[point], new_net))
+
+    # PATCH AND REPORT
+    with open(arguments.patch, "w") as out:
+        out.write("# Generated by eco/cone_patch.py from the released and patched synthesized\n")
+        out.write("# netlists and the routed netlist; read by eco/functional_eco.tcl.\n")
+        out.write("set patch_cells {\n")
+        for name, master, connections, place, source in added:
+            pins = " ".join(f"{pin} {{{net}}}" for pin, net in connections.items())
+            out.write(f"  {{{name} {master} {{{place}}} {{{pins}}}}}\n")
+        out.write("}\nset patch_rewire {\n")
+        for (instance, pin), old, new in rewired:
+            out.write(f"  {{{{{instance}}} {pin} {{{old}}} {{{new}}}}}\n")
+        out.write("}\n")
+
+    report.append(f"cells to add: {len(added)}")
+    for master, number in sorted(Counter(base_name(a[1]) for a in added).items()):
+        report.append(f"  {master}: {number}")
+    report.append(f"new nets: {sum(1 for a in added for p in a[2] if p in OUTPUT_PINS)}")
+    report.append("changed endpoints (instance pin: routed net -> new net, patched driver):")
+    for (instance, pin), old, new in rewired:
+        report.append(f"  {instance} {pin}: {old} -> {new}")
+    report.append("added cells (name master: patched-netlist cell):")
+    for name, master, connections, place, source in added:
+        report.append(f"  {name} {base_name(master)}: {source}")
+    open(arguments.report, "w").write("\n".join(report) + "\n")
+    print("\n".join(report[:3 + len(Counter(base_name(a[1]) for a in added)) + 2]))
+
+
+if __name__ == "__main__":
+    main()

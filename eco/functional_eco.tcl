@@ -1,0 +1,226 @@
+source flow/setup.tcl
+
+load_design $::env(INPUT)
+source $::env(PATCH)
+set reports $::env(REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+
+proc instance_kind {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return macro }
+  if {[$master isFiller] || [$master getType] eq "CORE_SPACER"} { return fill }
+  set name [$master getName]
+  if {[string match *__diode_* $name]} { return diode }
+  if {[string match *__tapvpwrvgnd_* $name] || [string match *__decap_* $name]} { return physical }
+  if {[$master isSequential]} { return sequential }
+  return logic
+}
+
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [instance_kind [$iterm getInst]] ne "diode"} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { error "patch names net $name, which the database lacks" }
+  return $net
+}
+
+# FILL
+# The fill is taken out so that the new cells find free sites, and put back
+# afterwards where it still fits, under its old name.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[instance_kind $inst] eq "fill"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "ECO: [llength $fillers] fill cells taken out"
+
+# Every cell of the release is locked, so that legalization and antenna
+# repair move only what the ECO adds.
+set locked {}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+
+# NEW CELLS
+# Each new gate starts on the register that its cone feeds; legalization
+# then moves it to the nearest free site.
+set touched {}
+set added {}
+foreach entry $patch_cells {
+  lassign $entry name master_name load connections
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "no master $master_name" }
+  set inst [odb::dbInst_create $block $master $name]
+  set anchor [$block findInst $load]
+  if {$anchor eq "NULL"} { error "no instance $load to place $name beside" }
+  $inst setLocation {*}[$anchor getLocation]
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  foreach {pin net_name} $connections {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      if {![string match eco_* $net_name]} { error "patch names net $net_name, which the database lacks" }
+      set net [odb::dbNet_create $block $net_name]
+    }
+    [$inst findITerm $pin] connect $net
+    dict set touched $net_name 1
+  }
+}
+puts "ECO: [llength $added] cells added"
+
+# REWIRING
+set released {}
+foreach entry $patch_rewire {
+  lassign $entry inst_name pin old_name new_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "no instance $inst_name" }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old eq "NULL"} { error "$inst_name/$pin is not connected" }
+  $iterm disconnect
+  $iterm connect [find_net $new_name]
+  lappend released [$old getName]
+  dict set touched [$old getName] 1
+}
+
+# DEAD LOGIC
+# Gates and buffers whose outputs have lost every load go, with the diodes
+# on those nets, and the search goes on through their inputs.
+set removed {}
+set dead_nets {}
+while {[llength $released]} {
+  set name [lindex $released 0]
+  set released [lrange $released 1 end]
+  if {[lsearch -exact $dead_nets $name] >= 0} continue
+  set net [$block findNet $name]
+  if {[$net getBTerms] ne "" || [llength [signal_loads $net]]} continue
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+  }
+  if {[llength $drivers] != 1 || [instance_kind [lindex $drivers 0]] ne "logic"} {
+    error "net [$net getName] has no load left and no single gate driving it"
+  }
+  set driver [lindex $drivers 0]
+  set outputs_loaded 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net
+        && [llength [signal_loads [$iterm getNet]]]} { set outputs_loaded 1 }
+  }
+  if {$outputs_loaded} continue
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && [$iterm isInputSignal] && ![$input isSpecial]} {
+      lappend released [$input getName]
+      dict set touched [$input getName] 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set diode [$iterm getInst]
+    if {[instance_kind $diode] eq "diode"} {
+      lappend removed [list [$diode getName] "diode on a removed net"]
+      odb::dbInst_destroy $diode
+    }
+  }
+  lappend removed [list [$driver getName] "drives [$net getName], which has no load left"]
+  odb::dbInst_destroy $driver
+  dict unset touched [$net getName]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend dead_nets [$net getName]
+}
+puts "ECO: [llength $removed] cells removed"
+set list [open $reports/removed.txt w]
+foreach entry $removed { puts $list [join $entry "\t"] }
+close $list
+
+# PLACEMENT
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# ROUTING
+# The nets whose pins changed lose their wires, so that the router lays them
+# afresh; the clock nets are never among them.
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK"} { error "ECO touched clock net $name" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: [dict size $touched] nets to route again"
+set list [open $reports/rerouted.txt w]
+puts $list [join [lsort [dict keys $touched]] "\n"]
+close $list
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# Nets left without pins go once the global router has closed its
+# incremental session; destroyed inside it, they crashed the router.
+foreach name $dead_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+
+set drt_args [list -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$drt_args
+for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route {*}$drt_args
+}
+check_antennas -report_file $reports/antennas.rpt
+if {![design_is_routed]} { error "unrouted nets remain" }
+
+# FILL AND DATABASE
+# The old fill goes back wherever no new gate or diode stands, then the
+# remaining gaps are filled.
+set occupied {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set fill_kept 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set right [expr {$x + [$master getWidth]}]
+  set blocked 0
+  if {[dict exists $occupied $y]} {
+    foreach span [dict get $occupied $y] {
+      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+        set blocked 1
+        break
+      }
+    }
+  }
+  if {$blocked} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr fill_kept
+}
+puts "ECO: [expr {[llength $fillers] - $fill_kept}] fill cells gave way to new cells"
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+write_db $::env(OUTPUT)
