@@ -57,3 +57,4 @@ include flow/flow.mk
 include flow/finish.mk
 include flow/checks.mk
 include eco/eco.mk
+include formal/formal.mk

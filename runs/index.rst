@@ -30,7 +30,7 @@ r08     b398c2f     2          ECO round 2     +0.212    0.000     +0.034    0  
                                                                                                     capacitance misses
 r08a    b398c2f     2          sign-off        +0.209    0.000     +0.034    0         0 (deck)    SIGNOFF FAIL: rtl, clocks,
                                                                                                     electrical, faults, record
-r08     496bb68     2          ECO rounds 3-5  see record                                                not kept: more slew misses,
+r08     496bb68     2          ECO rounds 3-5  -         -         -         -         -           not kept: more slew misses,
                                                                                                     hold broken
 r08b    6da137e     2          sign-off        +0.209    0.000     +0.034    0         0 (deck)    SIGNOFF OPEN: rtl, clocks,
                                                                                                     electrical in pending; 46.2%
@@ -43,7 +43,7 @@ r11     d4c35f7     2          clock tree      +0.421    0.000     +0.051    -  
                                                                                                     228 hold buffers
 r11     d4c35f7     2          detailed route  +0.376    0.000     +0.049    0         0           typical RC; 9 antenna nets,
                                                                                                     9 slew and 1 capacitance misses
-r11     bb47f08     2          ECO round 1     see record                                           stopped: DRT-1231; logs of the
+r11     bb47f08     2          ECO round 1     -         -         -         -         -           stopped: DRT-1231; logs of the
                                                                                                     tree and route overwritten
 r12     c7cb240     2          clock tree      +0.355    0.000     +0.055    -         -           registers 4.482-4.828 ns at ss,
                                                                                                     100 hold buffers
@@ -65,7 +65,7 @@ r16     43fad84     2          global route    +0.081    0.000     +0.035    0  
                                                                                                     ns after the touch-up; 0 antenna
 r16     43fad84     2          detailed route  +0.421    0.000     +0.008    0         0           typical RC; 0 antenna nets,
                                                                                                     0 slew misses
-r16     df09913     2          ECO round 1     see record                                           DRT-1231, then a whole reroute;
+r16     df09913     2          ECO round 1     -         -         -         -         -           DRT-1231, then a whole reroute;
                                                                                                     stopped by hand, failed run
 r16     1d6637f     2          ECO rounds 1-2  +0.116    0.000     +0.023    0         0           max/min RC; nothing to repair
 r16     70e6622     2          sign-off        +0.115    0.000     +0.023    0         0 (deck)    SIGNOFF PASS, 29 checks; 45.4%;
@@ -80,10 +80,14 @@ r17     bc29139     2          release         +0.115    0.000     +0.023    0  
                                                                                                     open; release 1.0
 r19     e1ab29c     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 18 min; 44.1%
+r20     07d2e7a     2 to 6     mutant proofs   -         -         -         -         -           idle proof by k-induction at
+                                                                                                    2 to 6 units; lockstep 0
+                                                                                                    differences; 175 s
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
 r05-global-route-overflow.rst, r06-clock-tree-and-route.rst,
 r07-ci-placement.rst, r08-first-routed-layout.rst, r10-clock-tree-rebuild.rst,
 r11-closure-on-the-45-percent-outline.rst, r15-route-stage-trials.rst,
-r16-clean-run-with-route-touch-up.rst, r17-release-1.0.rst.
+r16-clean-run-with-route-touch-up.rst, r17-release-1.0.rst,
+r20-surviving-mutant-proofs.rst.

@@ -109,18 +109,18 @@ table address registers held one value, and the flattened netlist merged
 them; runs/r11-closure-on-the-45-percent-outline.rst).
 
 Two mutants survive the bench (93.3% of all and 100% of control mutants
-caught in r17, 70e6622), and a search found no test through the ports
-that can catch either. The engine's idle term '!(|slot_valid)' stuck at 1 is
-implied by the started and MAC-busy terms in every state reachable after
-reset (a k-induction proof at MAC_UNITS 2 to 6 in a scratch copy, not kept in
-the repository), and STATUS.idle also waits for the window path, which the
-engine always finishes first. The MAC clock gate's test enable stuck at 1
-clocks the MAC registers on every edge in functional mode, but each register
-there either has its own enable or is read only in cycles that its valid bit
-marks, so only clock power changes. A lockstep simulation against a second
-engine with the enable tied high found no difference at any engine output
-that reaches a port. Neither the proof nor the simulation is in the
-repository.
+caught in r17, 70e6622), and a search found no test through the ports that can
+catch either. The engine's idle term '!(|slot_valid)' stuck at 1 changes
+nothing, because the started and MAC-busy terms imply it in every state
+reachable after reset, which SymbiYosys proves by k-induction (smtbmc with z3)
+at MAC_UNITS 2 to 6. The MAC clock gate's test enable stuck at 1 clocks the MAC
+registers on every edge in functional mode, but each register there either has
+its own enable or is read only in cycles that its valid bit marks, so only
+clock power changes. A lockstep simulation of the engine against a copy with
+that test enable tied high, 2.8 million cycles of random stimulus at each of
+MAC_UNITS 2 to 6, found no difference at any engine output that reaches a
+port. The proof and the simulation are in formal/ and run by `make
+mutant-proofs`, outside CI (run r20, runs/r20-surviving-mutant-proofs.rst).
 
 The SDC sets no limit on clock paths of its own, only the design-wide 0.75 ns,
 which scripts/clock_slew_check.sh reads at every clock-tree pin, each corner
