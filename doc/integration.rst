@@ -73,8 +73,9 @@ no hold check, in both modes.
 Register ring
 -------------
 
-The block answers node number 9. It forwards every flit, its own packets and
-those of other nodes, after exactly 16 clk_ring cycles. It handles one request
+The block answers node number 9 in revision 0x01 (release 1.0) and 10 in
+revision 0x02 (release 1.1). INFO[15:8] reads the revision. It forwards every
+flit, its own packets and those of other nodes, after exactly 16 clk_ring cycles. It handles one request
 at a time. In simulation at the nominal clock ratio the next request is
 accepted 6 ring cycles after the previous header, or 7 after a table read, and
 an earlier one is answered BUSY. Back-to-back packets to this node are therefore
@@ -119,7 +120,10 @@ strap ends adds to it.
 Hand-off views
 --------------
 
-``make views`` writes them under build/views from the final database.
+``make views`` writes them under build/views from the final database of
+release 1.0, and ``make rev2-views`` writes release 1.1's under build/rev2/views
+from the ECO's final database. The two releases have the same LEF and pin
+order, which ``make rev2-checks`` compares.
 
 =======================  ==========================================================================
 file                     contents and how it was made

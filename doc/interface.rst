@@ -82,7 +82,7 @@ successive cycles, is forwarded unchanged and not performed.
 ======  =======  ==============================================================
 flit    bits     field
 ======  =======  ==============================================================
-0       15:12    node number (the block answers node 9)
+0       15:12    node number (the block answers node 9 in revision 0x01, 10 in 0x02)
 0       11:8     command: 1 read, 2 write, other values are no operation
 0       7:4      status, 0 in a request, filled in by the addressed node
 0       3:0      tag, free for the ring master, forwarded unchanged
@@ -93,7 +93,7 @@ flit    bits     field
 
 The node forwards every valid flit after exactly 16 clk_ring cycles. A packet to
 another node, or with status already nonzero, passes unchanged. For a packet to
-node 9 with status 0 the node fills in the status. Only a read
+the block's node with status 0 the node fills in the status. Only a read
 answered OK replaces the data flits, with the register's value. Every other
 answer, and every write, leaves the data flits as they came.
 
@@ -138,7 +138,7 @@ address          name            kind   fields                                  
 0x0004           RAMP_STEP       cfg    [15:0] phase step                                               0
 0x0005           NOTCH_COUNT     cfg    [5:0] number of notches (0 to 32), above 32 acts as 32 and      0
                                         reads back as written
-0x0006           INFO            ro     [3:0] MAC_UNITS, [15:8] 0x01 (revision)                         -
+0x0006           INFO            ro     [3:0] MAC_UNITS, [15:8] revision (0x01 or 0x02)                 -
 0x0008 + p       GAIN[p]         cfg    [7:0] gain of power step p (0 to 7), 6 fraction bits            64
 0x0020 + k       NOTCH[k]        cfg    [11:0] L, [27:16] H of notch k (0 to 31)                        0
 0x1000 + w       MASK[w]         cfg    word w (0 to 511), carrier 8w + n in bits 4n+3:4n               none
@@ -153,6 +153,19 @@ The tables live in the macros (MASK in mask_bank0 for w below 256 and
 mask_bank1 above, COEF in coef_bank ``i mod 4``) and have no reset. They keep
 their contents through both resets. Reading a MASK or COEF word returns what
 was last written, with COEF bits 31:24 read as 0.
+
+Revisions
+---------
+
+Two revisions of the block exist. They differ only in the two constants below,
+and every other port, field and timing is the same.
+
+========  ===========  ==================  ================================
+revision  node number  INFO[15:8]          release
+========  ===========  ==================  ================================
+0x01      9            0x01                1.0
+0x02      10           0x02                1.1, a functional ECO of 1.0
+========  ===========  ==================  ================================
 
 Where requests meet
 -------------------
@@ -189,7 +202,7 @@ Where requests meet
      - The flag stays set (the event wins).
    * - ifft_carrier_last and afe_last taken at one edge
      - The frames-outstanding count is unchanged. It saturates at 0 and 15.
-   * - two requests to node 9 close together
+   * - two requests to the block's node close together
      - The first is performed. The second is answered BUSY and not performed if
        its header reaches the node before the first handshake has ended, and is
        performed otherwise. Requests are performed in ring order, one at a time.

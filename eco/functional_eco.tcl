@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source eco/pin_access.tcl
 
 load_design $::env(INPUT)
 source $::env(PATCH)
@@ -152,9 +153,12 @@ foreach entry $removed { puts $list [join $entry "\t"] }
 close $list
 
 # PLACEMENT
+# New cells come without supply connections, and the router takes their
+# unconnected rails for shorts with the row's rails.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
+global_connect
 
 # ROUTING
 # The nets whose pins changed lose their wires, so that the router lays them
@@ -164,6 +168,13 @@ dict for {name value} $touched {
   if {$net eq "NULL"} continue
   if {[$net getSigType] eq "CLOCK"} { error "ECO touched clock net $name" }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+# Wires that end on a pin at a window edge of the router's first pass stop
+# it with DRT-1231 (runs r11, r12 and r16); their nets are laid afresh too.
+foreach net [blocked_pins] {
+  if {[$net getSigType] eq "CLOCK"} { error "clock net [$net getName] ends on a pin at a window edge" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set touched [$net getName] 1
 }
 puts "ECO: [dict size $touched] nets to route again"
 set list [open $reports/rerouted.txt w]
@@ -182,10 +193,12 @@ set drt_args [list -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbo
 detailed_route {*}$drt_args
 for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  global_connect
   detailed_route {*}$drt_args
 }
 check_antennas -report_file $reports/antennas.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
+puts "ECO: [llength [blocked_pins]] nets end on a pin at a window edge after the route"
 
 # FILL AND DATABASE
 # The old fill goes back wherever no new gate or diode stands, then the
@@ -198,6 +211,7 @@ foreach inst [$block getInsts] {
   }
 }
 set fill_kept 0
+set list [open $reports/fill_removed.txt w]
 foreach filler $fillers {
   lassign $filler name master_name x y orient
   set master [[ord::get_db] findMaster $master_name]
@@ -211,13 +225,17 @@ foreach filler $fillers {
       }
     }
   }
-  if {$blocked} continue
+  if {$blocked} {
+    puts $list "$name\tfill under a new cell"
+    continue
+  }
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr fill_kept
 }
+close $list
 puts "ECO: [expr {[llength $fillers] - $fill_kept}] fill cells gave way to new cells"
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 foreach inst $locked { $inst setPlacementStatus PLACED }
