@@ -595,3 +595,40 @@ RTL freeze
 The RTL is frozen as of the first routed layout (run r08), unchanged since
 commit dd2ebec. From here on an RTL change needs a reason from a report, a
 review or a failing test, given in its commit, and a new run through the flow.
+
+Revision 0x02
+-------------
+
+Revision 0x02 answers ring node 10 instead of 9 and reads 0x02 in INFO[15:8].
+Everything else stands as specified above. It is made as a functional ECO on
+release 1.0's final routed database, so that the block keeps its placement,
+clock tree, pins and outline. The RTL and scripts of release 1.0 stay as they
+are, and ``make signoff`` still rebuilds and signs off 1.0.
+
+The change to the sources is a patch in eco/ that make applies to a copy
+under build/rev2/src: NODE_NUMBER in the ring node, REVISION in the register
+file, and the node number and INFO value in the testbench and the model. The
+test cases hold neither constant.
+
+The ECO runs in these steps:
+
+* The patched copy is synthesized with the release's settings.
+* eco/cone_patch.py compares the released and patched synthesized netlists at
+  every register, clock gate and SRAM input and every output port. Endpoints
+  whose cones differ in structure are proved equal or not by Yosys's
+  equiv_simple. Those not proved equal take the patched netlist's cone. Gates
+  are copied onto the routed netlist where no routed net already computes the
+  same structure, with buffers and drive strengths left aside.
+* eco/functional_eco.tcl adds the gates beside the registers that they feed,
+  removes the gates and diodes left without loads, legalizes the new gates
+  with every other cell locked, and routes only the nets whose pins changed,
+  together with the nets that would stop the router (run r21). Antenna
+  repair, fill, extraction and a timing and electrical check follow.
+* The release's finishing, view and check recipes then run on the ECO's
+  database under build/rev2.
+
+Its sign-off is signoff/cluny_ntx_rev2.toml. It holds the same locked limits,
+freezes the ports, pins, pin order, outline, clock tree and placement of
+release 1.0, lists each removed cell with its reason, and sets the ECO's own
+targets: no cell moved, and at most the counts of the cone comparison in
+cells added, cells removed and nets rerouted, with an allowance for diodes.

@@ -9,7 +9,9 @@ Tcl data for eco/functional_eco.tcl and a report of the changed cones.
 """
 
 import argparse
+import hashlib
 import os
+import random
 import re
 import subprocess
 import sys
@@ -177,16 +179,12 @@ def port_name(text):
     return "\\" + re.sub(r"\s", "_", text) + " "
 
 
-def write_cone_module(netlist, module, points, path, tag):
+def write_cone_module(netlist, module, points, path, tag, inputs=()):
     """The cones of the given endpoints as one combinational module: register,
-    macro and port leaves become inputs and the endpoints become outputs."""
+    macro and port leaves become inputs and the endpoints become outputs.
+    Returns the names of its inputs; inputs adds unused ones."""
     cells, leaves, seen = [], set(), set()
     names = {}
-
-    def net_name(net):
-        if net not in names:
-            names[net] = f"{tag}_{len(names)}"
-        return names[net]
 
     def walk(net):
         if net in seen:
@@ -214,43 +212,50 @@ def write_cone_module(netlist, module, points, path, tag):
     def ref(net):
         if net.startswith(("1'b", "1'h")):
             return net
-        return leaf_port(net) if net in leaves else net_name(net)
+        if net in leaves:
+            return leaf_port(net)
+        if net not in names:
+            names[net] = f"{tag}_{len(names)}"
+        return names[net]
 
-    lines = [f"module {module} ("]
-    ports = [f"  input {leaf_port(net)}" for net in sorted(leaves)]
-    ports += [f"  output {port_name(f'd:{point[0][0]}:{point[0][1]}')}" for point in points]
-    lines.append(",\n".join(ports) + ");")
-    for net in sorted(names):
-        if net not in leaves:
-            lines.append(f"  wire {names[net]};")
+    body = []
     for index, (master, pins) in enumerate(cells):
         connections = ", ".join(f".{pin}({ref(net)})" for pin, net in pins.items())
-        lines.append(f"  {master} {tag}_cell_{index} ({connections});")
+        body.append(f"  {master} {tag}_cell_{index} ({connections});")
     for point in points:
-        lines.append(f"  assign {port_name(f'd:{point[0][0]}:{point[0][1]}')} = {ref(point[1])};")
+        body.append(f"  assign {port_name(f'd:{point[0][0]}:{point[0][1]}')} = {ref(point[1])};")
+    input_ports = sorted({leaf_port(net) for net in leaves} | set(inputs))
+    ports = [f"  input {name}" for name in input_ports]
+    ports += [f"  output {port_name(f'd:{point[0][0]}:{point[0][1]}')}" for point in points]
+    lines = [f"module {module} (", ",\n".join(ports) + ");"]
+    lines += [f"  wire {name};" for name in names.values()]
+    lines += body
     lines.append("endmodule")
     open(path, "w").write("\n".join(lines) + "\n")
+    return set(input_ports)
 
 
-def unproven_endpoints(released, patched, points, folder, liberty):
+def unproven_endpoints(released, patched, points, folder, liberty, stem="cones"):
     """Proves each structurally changed endpoint equal or not with Yosys's
     equiv_simple; returns the endpoints that are not proven equal."""
-    write_cone_module(released, "released", [(p, n) for p, n in points["released"]],
-                      os.path.join(folder, "released_cones.v"), "r")
-    write_cone_module(patched, "patched", [(p, n) for p, n in points["patched"]],
-                      os.path.join(folder, "patched_cones.v"), "p")
-    script = os.path.join(folder, "cones.ys")
+    released_inputs = write_cone_module(released, "released", points["released"],
+                                        os.path.join(folder, f"released_{stem}.v"), "r")
+    patched_inputs = write_cone_module(patched, "patched", points["patched"],
+                                       os.path.join(folder, f"patched_{stem}.v"), "p", released_inputs)
+    write_cone_module(released, "released", points["released"],
+                      os.path.join(folder, f"released_{stem}.v"), "r", patched_inputs)
+    script = os.path.join(folder, f"{stem}.ys")
     open(script, "w").write(
         f"read_liberty -ignore_miss_func {liberty}\n"
-        f"read_verilog {folder}/released_cones.v {folder}/patched_cones.v\n"
+        f"read_verilog {folder}/released_{stem}.v {folder}/patched_{stem}.v\n"
         "hierarchy -check\nflatten\nopt_clean\n"
         "equiv_make released patched equiv\nhierarchy -top equiv\n"
         "equiv_simple -undef\nequiv_status\n")
-    result = subprocess.run(["yosys", "-q", "-l", os.path.join(folder, "cones.log"), "-s", script],
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(folder, f"{stem}.log"), "-s", script],
                             capture_output=True, text=True)
     if result.returncode != 0:
         raise SystemExit(f"cone_patch: yosys failed: {result.stderr[-2000:]}")
-    log = open(os.path.join(folder, "cones.log")).read()
+    log = open(os.path.join(folder, f"{stem}.log")).read()
     found = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven", log)
     if not found:
         raise SystemExit("cone_patch: no equiv_status summary in the Yosys log")
@@ -263,6 +268,152 @@ def unproven_endpoints(released, patched, points, folder, liberty):
     if total < len(points["patched"]) or len(unproven) != total - proven:
         raise SystemExit(f"cone_patch: equiv_status lists {total} points, {len(unproven)} unproven read")
     return unproven, total, proven
+
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+
+
+def liberty_functions(path):
+    """Output-pin functions of every cell in a Liberty file, as Python
+    expressions over the input pin names."""
+    functions = {}
+    text = open(path).read()
+    for cell in re.finditer(r'cell\s*\(\s*"?([\w]+)"?\s*\)', text):
+        start = cell.end()
+        following = text.find("\n    cell (", start)
+        body = text[start:following if following > 0 else len(text)]
+        for pin in re.finditer(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+            nested = body[pin.end():pin.end() + 4000]
+            end_pin = re.search(r'\n\s*pin\s*\(', nested)
+            scope = nested[:end_pin.start()] if end_pin else nested
+            function = re.search(r'function\s*:\s*"([^"]*)"', scope)
+            if function:
+                expression = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                functions[(cell.group(1), pin.group(1))] = expression
+    return functions
+
+
+# Counterexamples of the proof go in the lowest bits, so that conditions that
+# random values almost never meet (an address decode) are seen too.
+PATTERNS = []
+
+
+def leaf_value(key):
+    digest = hashlib.sha256(repr(key).encode()).digest()
+    value = random.Random(digest).getrandbits(WIDTH)
+    for bit, pattern in enumerate(PATTERNS):
+        if key in pattern:
+            value = value & ~(1 << bit) | (pattern[key] << bit)
+    return value
+
+
+def counterexamples(released, patched, points, folder, liberty):
+    """One input pattern for each endpoint whose two cones differ, from
+    Yosys's SAT solver, keyed as the simulation keys its leaves."""
+    released_inputs = write_cone_module(released, "released", points["released"],
+                                        os.path.join(folder, "released_differ.v"), "r")
+    patched_inputs = write_cone_module(patched, "patched", points["patched"],
+                                       os.path.join(folder, "patched_differ.v"), "p", released_inputs)
+    write_cone_module(released, "released", points["released"],
+                      os.path.join(folder, "released_differ.v"), "r", patched_inputs)
+    lines = [f"read_liberty -ignore_miss_func {liberty}",
+             f"read_verilog {folder}/released_differ.v {folder}/patched_differ.v",
+             "hierarchy -check", "flatten",
+             "miter -equiv -flatten -make_outcmp -ignore_gold_x released patched miter",
+             "hierarchy -top miter"]
+    for index, (point, net) in enumerate(points["patched"]):
+        lines.append(f"log PATTERN {index}")
+        lines.append(f"sat -prove {port_name('cmp_d:' + point[0] + ':' + point[1])} 1 -show-inputs miter")
+    script = os.path.join(folder, "differ.ys")
+    open(script, "w").write("\n".join(lines) + "\n")
+    log_path = os.path.join(folder, "differ.log")
+    result = subprocess.run(["yosys", "-q", "-l", log_path, "-s", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"cone_patch: yosys failed: {result.stderr[-2000:]}")
+    patterns = []
+    for section in open(log_path).read().split("PATTERN ")[1:]:
+        pattern = {}
+        for match in re.finditer(r"^\s+\\in_(q|pi):(\S+)\s+\S+\s+\S+\s+([01])\s*$", section, re.M):
+            kind, name, bit = match.groups()
+            if kind == "q":
+                instance, pin = name.rsplit(":", 1)
+                pattern[("Q", instance, pin)] = int(bit)
+            else:
+                pattern[("PI", name)] = int(bit)
+        if pattern:
+            patterns.append(pattern)
+    return patterns
+
+
+def simulate(netlist, functions):
+    """Signatures of every net on random values at the registers, macros and
+    ports, shared between netlists by the leaf's name."""
+    memo = {}
+    compiled = {}
+
+    def value(net):
+        if net in memo:
+            return memo[net]
+        if net.startswith(("1'b", "1'h")):
+            result = MASK if net[-1] == "1" else 0
+        elif net not in netlist.driver:
+            result = leaf_value(("PI", net))
+        else:
+            instance, pin = netlist.driver[net]
+            master, pins = netlist.cells[instance]
+            if netlist.kind(instance) in ("sequential", "macro"):
+                result = leaf_value(("Q", instance, pin))
+            elif (master, pin) in functions:
+                if (master, pin) not in compiled:
+                    compiled[(master, pin)] = compile(functions[(master, pin)], master, "eval")
+                inputs = {p: value(n) for p, n in pins.items() if p.split("[")[0] not in OUTPUT_PINS}
+                result = eval(compiled[(master, pin)], {}, inputs) & MASK
+            elif base_name(master) == "conb":
+                result = MASK if pin == "HI" else 0
+            else:
+                raise SystemExit(f"cone_patch: no function for {master} {pin}")
+        memo[net] = result
+        return result
+
+    sys.setrecursionlimit(1000000)
+    for net in list(netlist.driver):
+        value(net)
+    return memo
+
+
+def with_patch(netlist, cells, rewired):
+    """A copy of a netlist with cells added and endpoint pins moved to new nets."""
+    copy = Netlist.__new__(Netlist)
+    copy.cells = dict(netlist.cells)
+    copy.driver = dict(netlist.driver)
+    copy.loads = netlist.loads
+    copy.inputs = netlist.inputs
+    copy.outputs = netlist.outputs
+    for name, master, connections in cells:
+        copy.cells[name] = (master, dict(connections))
+        for pin, net in connections.items():
+            if pin in OUTPUT_PINS:
+                copy.driver[net] = (name, pin)
+    for (instance, pin), new_net in rewired:
+        if instance != "PORT":
+            master, pins = copy.cells[instance]
+            pins = dict(pins)
+            pins[pin] = new_net
+            copy.cells[instance] = (master, pins)
+    return copy
+
+
+# One gate that turns an endpoint's released function into its patched one,
+# with a routed net as the second input: cell, pin of the released net, pin of
+# the second net.
+RECTIFIERS = [
+    ("sky130_fd_sc_hd__and2b_1", "B", "A_N", lambda old, other: old & ~other & MASK),
+    ("sky130_fd_sc_hd__and2_1", "A", "B", lambda old, other: old & other),
+    ("sky130_fd_sc_hd__or2_1", "A", "B", lambda old, other: old | other),
+    ("sky130_fd_sc_hd__or2b_1", "A", "B_N", lambda old, other: (old | ~other) & MASK),
+    ("sky130_fd_sc_hd__xor2_1", "A", "B", lambda old, other: old ^ other),
+]
 
 
 def main():
@@ -341,42 +492,135 @@ def main():
         if key not in available or rank < available[key][0]:
             available[key] = (rank, net)
 
-    added = []
-    realized = {}
-    count = Counter()
+    # SINGLE-GATE PATCHES
+    # Where one gate on the endpoint's routed net and one other routed net
+    # gives the patched function on random values, that gate is the patch.
+    # The proof below accepts it or sends the endpoint back to a cone copy.
+    points = {"released": [(p, routed_points[p]) for p in changed],
+              "patched": [(p, patched_points[p]) for p in changed]}
+    PATTERNS.extend(counterexamples(routed, patched, points, folder, arguments.liberty))
+    report.append(f"counterexamples from the solver: {len(PATTERNS)}")
+    functions = liberty_functions(arguments.liberty)
+    patched_values = simulate(patched, functions)
+    routed_values = simulate(routed, functions)
+    candidates = [net for net in sorted(routed_values)
+                  if net in routed.driver and not net.startswith("clk") and "clk" not in net
+                  and routed.kind(routed.driver[net][0]) != "macro"]
 
-    def realize(net, place):
-        key = patched_keys[net]
-        if key in available:
-            return available[key][1]
-        if key in realized:
+    def cone_nets(net):
+        """Nets of the patched netlist's cone of an endpoint, nearest first."""
+        order, seen, frontier = [], {net}, [net]
+        while frontier:
+            following = []
+            for current in frontier:
+                driver = patched.driver.get(current)
+                if not driver or patched.kind(driver[0]) != "logic":
+                    continue
+                order.append(current)
+                for pin, input_net in patched.cells[driver[0]][1].items():
+                    if pin not in OUTPUT_PINS and input_net not in seen:
+                        seen.add(input_net)
+                        following.append(input_net)
+            frontier = following
+        return order[1:]
+
+    def rectifiers(point):
+        """Second inputs that make one gate on the endpoint's routed net give
+        its patched function: routed nets first, then nets of its patched cone,
+        which are copied."""
+        new = patched_values[patched_points[point]]
+        old = routed_values[routed_points[point]]
+        module = point[0].split("/")[0] + "/"
+        ordered = [("routed", n, routed_values[n]) for n in candidates if n.startswith(module)]
+        ordered += [("patched", n, patched_values[n]) for n in cone_nets(patched_points[point])]
+        found = []
+        for cell, old_pin, other_pin, gate in RECTIFIERS:
+            if "and" in cell and new & ~old & MASK:
+                continue
+            if "or2" in cell and old & ~new & MASK:
+                continue
+            for source, net, value in ordered:
+                if gate(old, value) == new:
+                    found.append((cell, old_pin, other_pin, source, net))
+                    if len(found) >= 6:
+                        return found
+        return found
+
+    options = {point: rectifiers(point) for point in changed}
+    single = {point: found[0] for point, found in options.items() if found}
+
+    def build(single):
+        added = []
+        realized = {}
+        count = Counter()
+
+        def realize(net, place):
+            key = patched_keys[net]
+            if key in available:
+                return available[key][1]
+            if key in realized:
+                return realized[key]
+            instance, pin = patched.driver[net]
+            master, pins = patched.cells[instance]
+            if patched.kind(instance) != "logic":
+                raise SystemExit(f"cone_patch: no routed net for {net} driven by {instance}")
+            # Buffers are left out; the repair after placement buffers what needs it.
+            if BUFFER.match(base_name(master)):
+                return realize(pins["A"], place)
+            count["cells"] += 1
+            name = f"{arguments.prefix}_cell_{count['cells']}"
+            outputs = {}
+            for output_pin, output_net in pins.items():
+                if output_pin in OUTPUT_PINS:
+                    outputs[output_pin] = f"{arguments.prefix}_net_{count['cells']}_{output_pin}"
+                    realized[patched_keys[output_net]] = outputs[output_pin]
+            connections = dict(outputs)
+            for input_pin, input_net in sorted(pins.items()):
+                if input_pin not in OUTPUT_PINS:
+                    connections[input_pin] = realize(input_net, place)
+            added.append((name, master, connections, place, instance))
             return realized[key]
-        instance, pin = patched.driver[net]
-        master, pins = patched.cells[instance]
-        if patched.kind(instance) != "logic":
-            raise SystemExit(f"cone_patch: no routed net for {net} driven by {instance}")
-        # Buffers are left out; the repair after placement buffers what needs it.
-        if BUFFER.match(base_name(master)):
-            return realize(pins["A"], place)
-        count["cells"] += 1
-        name = f"{arguments.prefix}_cell_{count['cells']}"
-        outputs = {}
-        for output_pin, output_net in pins.items():
-            if output_pin in OUTPUT_PINS:
-                outputs[output_pin] = f"{arguments.prefix}_net_{count['cells']}_{output_pin}"
-                realized[patched_keys[output_net]] = outputs[output_pin]
-        connections = dict(outputs)
-        for input_pin, input_net in sorted(pins.items()):
-            if input_pin not in OUTPUT_PINS:
-                connections[input_pin] = realize(input_net, place)
-        added.append((name, master, connections, place, instance))
-        return realized[key]
 
-    rewired = []
-    for point in changed:
-        place = point[0] if point[0] != "PORT" else None
-        new_net = realize(patched_points[point], place)
-        rewired.append((point, routed_points[point], new_net))
+        rewired = []
+        for point in changed:
+            place = point[0] if point[0] != "PORT" else None
+            if point in single:
+                cell, old_pin, other_pin, source, other = single[point]
+                if source == "patched":
+                    other = realize(other, place)
+                count["cells"] += 1
+                name = f"{arguments.prefix}_cell_{count['cells']}"
+                new_net = f"{arguments.prefix}_net_{count['cells']}_X"
+                connections = {"X": new_net, old_pin: routed_points[point], other_pin: other}
+                added.append((name, cell, connections, place, f"patch on {other}"))
+            else:
+                new_net = realize(patched_points[point], place)
+            rewired.append((point, routed_points[point], new_net))
+        return added, rewired
+
+    # PROOF OF THE PATCH
+    # The routed netlist with the patch applied against the patched
+    # synthesized netlist, at every changed endpoint.
+    while True:
+        added, rewired = build(single)
+        result = with_patch(routed, [(a[0], a[1], a[2]) for a in added],
+                            [(point, new) for point, old, new in rewired])
+        result_points = {point: new for point, old, new in rewired}
+        points = {"released": [(p, result_points[p]) for p in changed],
+                  "patched": [(p, patched_points[p]) for p in changed]}
+        unproven, total, proven = unproven_endpoints(result, patched, points, folder, arguments.liberty, "patch")
+        wrong = [p for p in unproven if p in single]
+        if not wrong:
+            break
+        for point in wrong:
+            options[point].pop(0)
+            if options[point]:
+                single[point] = options[point][0]
+            else:
+                del single[point]
+    if unproven:
+        raise SystemExit(f"cone_patch: the patch is not proven at {sorted(unproven)[:5]}")
+    report.append(f"single-gate patches: {len(single)} endpoints; proof of the patch: {proven} of {total} endpoints")
 
     # PATCH AND REPORT
     with open(arguments.patch, "w") as out:

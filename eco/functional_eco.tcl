@@ -62,7 +62,7 @@ global_route -start_incremental
 
 # NEW CELLS
 # Each new gate starts on the register that its cone feeds; legalization
-# then moves it to the nearest free site.
+# moves it to the nearest free site.
 set touched {}
 set added {}
 foreach entry $patch_cells {
@@ -153,8 +153,7 @@ foreach entry $removed { puts $list [join $entry "\t"] }
 close $list
 
 # PLACEMENT
-# New cells come without supply connections, and the router takes their
-# unconnected rails for shorts with the row's rails.
+# New cells come without supply connections, so global_connect joins them.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -169,6 +168,7 @@ dict for {name value} $touched {
   if {[$net getSigType] eq "CLOCK"} { error "ECO touched clock net $name" }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+
 # Wires that end on a pin at a window edge of the router's first pass stop
 # it with DRT-1231 (runs r11, r12 and r16); their nets are laid afresh too.
 foreach net [blocked_pins] {
@@ -188,6 +188,8 @@ foreach name $dead_nets {
   set net [$block findNet $name]
   if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
 }
+
+write_db $reports/global_route.odb
 
 set drt_args [list -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$drt_args
