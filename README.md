@@ -88,12 +88,12 @@ Open: nothing fails and nothing is pending (signoff/pending is empty). The
 known weaknesses below fail no check and are open work:
 
 * Hold at ff has +0.023 ns (r17, 70e6622), on a scan data input
-  (u_engine/rw_wdata[2] to u_registers/coef_table_wdata[17] SCD). The ECO
-  repairs only real violations, because every reroute in that session has
-  stopped on DRT-1231 at a flop's RESET_B pin (r11 at bb47f08, r12 at
-  c7cb240, r16 at df09913); a run whose ECO must reroute fails there instead
-  of recovering.
-* The RESET_B access failure itself is not understood.
+  (u_engine/rw_wdata[2] to u_registers/coef_table_wdata[17] SCD).
+* Release 1.0's ECO stage (flow/eco.tcl) still stops on DRT-1231 whenever it
+  must reroute. The cause is now known (runs/r21-drt-1231-cause.rst: routed
+  wires cut on a pin at a window edge of the router's first pass), and the
+  functional ECO of revision 0x02 reroutes those nets; flow/eco.tcl is left
+  as released.
 * The touch-up adds about 940 delay cells to the clock tree. With them and
   the 427 SRAM input buffers, power reads 110.9 mW at tt (r17, 70e6622)
   against 109.3 mW (r12s, c7cb240); the share of each was not measured.
@@ -138,7 +138,9 @@ and each mode (`make clock-slew`).
 | flow/ | synthesis settings and the OpenROAD stages |
 | scripts/ | memory set-up, the project's own checks (512x32, floorplan, scan shift, four-state, clock slew, clock skew, views, pin order), scripts that finish the views, bench builds, pictures |
 | tests/faults/ | deliberate faults that show each own check failing, run by signoff's faults check |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| eco/ | revision 0x02: the patches to the sources, the cone comparison and the functional ECO script |
+| formal/ | the proof and lockstep simulation behind the surviving mutants |
+| signoff/ | sign-off configurations of release 1.0 and of revision 0x02, locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -146,18 +148,19 @@ and each mode (`make clock-slew`).
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5,
-Python 3 and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
+Icarus Verilog, SymbiYosys with Z3 (for `make mutant-proofs`), Python 3 and
+the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement, the early sign-off on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants; lock, design and bench of revision 0x02 on its patched copy; the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under build/ |
 | `make cts`, `make route` | clock tree, global and detailed routing with antenna repair |
 | `make eco`, `make final` | two ECO rounds on extracted parasitics, then fill, final database, netlist and GDS |
 | `make views` | the hand-off views under build/views (doc/integration.rst lists them) |
-| `make signoff` | the whole flow, the views, the project's own checks on the final layout, then every signoff check (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | release 1.0: the whole flow, the views, the project's own checks on the final layout, then every signoff check (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make floorplan-check-final` | outline, utilization, macros, pins, layers and scan chains of the final database |
 | `make clock-slew` | slew at every clock-tree pin, each corner and mode, against the SDC's limit |
 | `make clock-skew` | spread of clk_core arrivals over registers and SRAM clock pins at ss, tt and ff, against the specification's 0.5 ns, and each SRAM pin against its launch and capture registers |
@@ -168,5 +171,10 @@ Python 3 and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 | `make bench-units` | the bench at MAC_UNITS 3, 4, 5 and 6 |
 | `make cases` | regenerates tests/cases/ from the model |
 | `make model-test` | the model's own checks |
+| `make mutant-proofs` | the k-induction proof and the lockstep simulation behind the two surviving mutants (formal/, outside CI) |
+| `make rev2-src`, `make rev2-synth`, `make rev2-patch` | revision 0x02: the patched copy of the sources, its synthesis, and the cone comparison that writes the patch |
+| `make rev2-eco`, `make rev2-views`, `make rev2-checks` | the functional ECO on release 1.0's final database, release 1.1's views under build/rev2/views, and the project's own checks on them |
+| `make rev2-signoff` | all of the above, then signoff on signoff/cluny_ntx_rev2.toml |
+| `make signoff-all` | `make signoff`, then `make rev2-signoff` |
 
 build/ should be a link to a folder outside the checkout.
