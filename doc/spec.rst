@@ -616,9 +616,13 @@ The ECO runs in these steps:
 * eco/cone_patch.py compares the released and patched synthesized netlists at
   every register, clock gate and SRAM input and every output port. Endpoints
   whose cones differ in structure are proved equal or not by Yosys's
-  equiv_simple. Those not proved equal take the patched netlist's cone. Gates
-  are copied onto the routed netlist where no routed net already computes the
-  same structure, with buffers and drive strengths left aside.
+  equiv_simple. An endpoint not proved equal takes one gate on its routed net
+  where a second net makes that gate give the patched function, and otherwise
+  the patched netlist's cone. Gates are copied onto the routed netlist where
+  no routed net already computes the same structure, with buffers and drive
+  strengths left aside. The routed netlist with the patch applied is then
+  proved equal to the patched synthesized netlist at every changed endpoint,
+  and a single gate that fails the proof gives way to a copy.
 * eco/functional_eco.tcl adds the gates beside the registers that they feed,
   removes the gates and diodes left without loads, legalizes the new gates
   with every other cell locked, and routes only the nets whose pins changed,

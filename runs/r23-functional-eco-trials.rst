@@ -1,0 +1,87 @@
+r23: trials of the functional ECO for revision 0x02
+====================================================
+
+Run r23 is the development of the functional ECO on a copy of r17's build
+folder (release 1.0's final database), at commits 07d2e7a to e4b6bd6, with
+eight threads beside other runs. It decided the cone comparison, the patch
+proof and the routing steps of eco/functional_eco.tcl. None of its layouts
+was signed off.
+
+Cone comparison
+---------------
+
+The patched RTL differs in two constants, but Yosys and ABC rebuild the
+whole register file and ring node modules from it, so a text diff of the two
+synthesized netlists touches 24,831 lines. The comparison therefore works on
+structure and function:
+
+======================================================  ========
+step (eco/cone_patch.py)                                endpoints
+======================================================  ========
+endpoints compared (register, clock gate and SRAM       14,133
+inputs, output ports)
+structure changed (buffers and sizes ignored)           286
+not proved equal by Yosys equiv_simple                  72
+======================================================  ========
+
+The 72 are the register file's read-data bits 8 and 9, the ring node
+registers that follow its address decode (request, command, address, write
+data, slot state), and six register-file data inputs (gain[58], gain[63],
+notch_lower[356], [357], [368] and [369]). For seven of the 72 the SAT solver
+of the counterexample step found no input on which the routed and patched
+cones differ, so equiv_simple had only failed to prove them. They are patched
+all the same, which costs cells but not correctness; which seven they are was
+read from the solver log by position and not confirmed. A first version copied
+1,228 cells, because it compared only structure; the equivalence step cut
+that to 189. A search for a single gate on the old endpoint net found a
+proved patch for one endpoint only. No single routed net decodes a read of
+INFO, so read-data bits 8 and 9 take a copy of their whole read multiplexer
+(144 of the 189 cells). The patch as a whole is proved equal to the patched
+synthesized netlist at all 72 endpoints before any layout edit.
+
+Layout edit
+-----------
+
+======================  =====================================================
+trial                   result
+======================  =====================================================
+first                   Tcl error: the database escapes brackets in names,
+                        the netlist does not; names are now kept in the
+                        database's form
+second                  crash in GlobalRouter::updateDirtyRoutes at
+                        global_route -end_incremental after nets were
+                        destroyed inside the incremental session; they are
+                        now destroyed after it
+third                   DRT-1231 at rolloff[3] and armed RESET_B, as in r11,
+                        r12 and r16 (cause in r21); the nets are now rerouted
+fourth                  first pass 14,808 violations, then 8,733 and 8,477;
+                        stopped by hand at pass 3
+fifth                   new cells joined to the supplies by global_connect
+                        before routing: the same first-pass counts, so that
+                        was not the cause
+sixth                   new cells moved toward the mean of their nets' pins
+                        (at most 120 um from their register): 5,651 at 30%
+                        of the first pass against 3,216, so the pile-up at
+                        the register was not the cause either; removed
+guides                  global_route -end_incremental had changed the guides
+                        of 854 nets, 478 of them untouched (27 clock nets);
+                        restoring the old guides of untouched nets left the
+                        first pass at 3,284 at 30%, so that was not the cause
+======================  =====================================================
+
+The router's report after its second pass (8,716 violations) puts 72% of them
+in one 200 um square of the register file around (900 um, 900 um), 6,772
+shorts and 1,926 spacing violations, mostly on met1 and met2, and most of
+them between nets that the ECO did not touch. The nets with most violations
+are the register file's read select nets, which gained loads from the copied
+multiplexers. r22's own full route went from 17,524 to 2,816 violations at
+pass 3 and reached 0 at pass 21; the ECO's route in r22 went from 11,823 to
+7,566, 6,611 and 4,736 in its first four passes, about nine minutes each.
+
+Not checked
+-----------
+
+* The guide comparison counted a net as changed when its guide list differed
+  in any box, so some of the 478 may differ only in order.
+* Why the register file area does not converge as the full route did was
+  not found.

@@ -126,6 +126,36 @@ The SDC sets no limit on clock paths of its own, only the design-wide 0.75 ns,
 which scripts/clock_slew_check.sh reads at every clock-tree pin, each corner
 and each mode (`make clock-slew`).
 
+## Revision 0x02 (release 1.1)
+
+Revision 0x02 answers ring node 10 instead of 9, and INFO[15:8] reads 0x02
+instead of 0x01 (doc/interface.rst, Revisions). It is made as a functional
+ECO on release 1.0's final database, with the RTL and scripts of 1.0 left as
+they are: eco/ holds the patches to a copy of the sources, the cone
+comparison and the ECO script, and signoff/cluny_ntx_rev2.toml its sign-off
+(doc/spec.rst, Revision 0x02).
+
+Release 1.1 is **not signed off yet**. What stands (runs r20 to r23):
+
+* The patched copy's lock, design and bench pass in CI (.ci/run at e4b6bd6,
+  1,299 s). The patched bench fails on release 1.0's synthesized
+  and final netlists in every run, at the first request to node 10 ("answered
+  header a101 left as a101"), which is the change it must see.
+* The cone comparison (eco/cone_patch.py) finds 72 of 14,133 endpoints
+  changed and writes a patch of 189 cells, which is proved equal to the
+  patched synthesized netlist at all 72 before any layout edit. The ECO
+  removes 151 cells that lose their loads.
+* DRT-1231, which stopped every earlier ECO reroute, is explained and
+  avoided (runs/r21-drt-1231-cause.rst).
+* Release 1.0's `make signoff` in the clean clone of r22 (07d2e7a) ended
+  SIGNOFF PASS with figures equal to r17's.
+
+Open: the ECO's detailed route converges slowly in the register file, where
+the copied read multiplexers of read-data bits 8 and 9 join its select nets
+(runs/r23-functional-eco-trials.rst). The 1.1 views, the LEF and pin-order
+comparison with 1.0, the own checks and the sign-off of
+signoff/cluny_ntx_rev2.toml have not run on a finished ECO layout.
+
 ## Layout of the repository
 
 | folder | contents |
