@@ -83,6 +83,16 @@ r19     e1ab29c     2          placement       +1.221    0.000     +0.082    not
 r20     07d2e7a     2 to 6     mutant proofs   -         -         -         -         -           idle proof by k-induction at
                                                                                                     2 to 6 units; lockstep 0
                                                                                                     differences; 175 s
+r21     d2d859f     2          ECO route       -         -         -         -         -           DRT-1231 cause: wire cuts on
+                                                                                                    pins at first-pass window edges
+r22     07d2e7a     2          sign-off        +0.115    0.000     +0.023    0         0 (deck)    clean clone, release 1.0
+                                                                                                    rebuilt: SIGNOFF PASS, 30
+                                                                                                    checks, equal to r17
+r23     e4b6bd6     2          ECO route       -         -         -         0         4,736       revision 0x02 trials: 189 cells
+                                                                                                    added, 151 removed; router
+                                                                                                    converging slowly
+r24     e4b6bd6     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 1,299 s
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
@@ -90,4 +100,5 @@ r05-global-route-overflow.rst, r06-clock-tree-and-route.rst,
 r07-ci-placement.rst, r08-first-routed-layout.rst, r10-clock-tree-rebuild.rst,
 r11-closure-on-the-45-percent-outline.rst, r15-route-stage-trials.rst,
 r16-clean-run-with-route-touch-up.rst, r17-release-1.0.rst,
-r20-surviving-mutant-proofs.rst.
+r20-surviving-mutant-proofs.rst, r21-drt-1231-cause.rst,
+r22-release-1.1-clean-run.rst, r23-functional-eco-trials.rst.
