@@ -65,6 +65,7 @@ global_route -start_incremental
 # moves it to the nearest free site.
 set touched {}
 set added {}
+set sited {}
 foreach entry $patch_cells {
   lassign $entry name master_name load connections
   set master [[ord::get_db] findMaster $master_name]
@@ -107,6 +108,7 @@ foreach entry $patch_rewire {
 # on those nets, and the search goes on through their inputs.
 set removed {}
 set dead_nets {}
+set freed_sites {}
 while {[llength $released]} {
   set name [lindex $released 0]
   set released [lrange $released 1 end]
@@ -142,6 +144,11 @@ while {[llength $released]} {
     }
   }
   lappend removed [list [$driver getName] "drives [$net getName], which has no load left"]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict lappend freed_sites [[$iterm getNet] getName] [$driver getLocation]
+    }
+  }
   odb::dbInst_destroy $driver
   dict unset touched [$net getName]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -151,6 +158,53 @@ puts "ECO: [llength $removed] cells removed"
 set list [open $reports/removed.txt w]
 foreach entry $removed { puts $list [join $entry "\t"] }
 close $list
+
+# SITES OF THE REMOVED GATES
+# A copied gate goes where removed gates read the same nets, since the old
+# multiplexers were placed with the whole design; gates that read only new
+# nets follow their drivers. Left at their registers, the copies crowded the
+# register file, and the router's passes did not converge there (run r23).
+foreach inst $added {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [dict exists $freed_sites [$net getName]]} {
+      lappend points {*}[dict get $freed_sites [$net getName]]
+    }
+  }
+  if {[llength $points]} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+    dict set sited $inst 1
+  }
+}
+for {set pass 0} {$pass < 10} {incr pass} {
+  foreach inst $added {
+    if {[dict exists $sited $inst]} continue
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { lappend points [[$other getInst] getLocation] }
+      }
+    }
+    if {![llength $points]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+  }
+}
+puts "ECO: [dict size $sited] new cells start on the sites of removed gates"
 
 # PLACEMENT
 # New cells come without supply connections, so global_connect joins them.
