@@ -623,9 +623,10 @@ The ECO runs in these steps:
   strengths left aside. The routed netlist with the patch applied is then
   proved equal to the patched synthesized netlist at every changed endpoint,
   and a single gate that fails the proof gives way to a copy.
-* eco/functional_eco.tcl adds the gates beside the registers that they feed,
-  removes the gates and diodes left without loads, legalizes the new gates
-  with every other cell locked, and routes only the nets whose pins changed,
+* eco/functional_eco.tcl adds the gates, removes the gates and diodes left
+  without loads, starts each new gate where removed gates read the same nets
+  (or beside its drivers), legalizes the new gates with every other cell
+  locked, and routes only the nets whose pins changed,
   together with the nets that would stop the router (run r21). Antenna
   repair, fill, extraction and a timing and electrical check follow.
 * The release's finishing, view and check recipes then run on the ECO's

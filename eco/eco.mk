@@ -47,12 +47,14 @@ $(REV2)/compare/patch.tcl: $(REV2_SYNTH)/1_synth.odb $(SYNTH_RESULTS)/1_synth.od
 # ECO ON THE ROUTED DATABASE
 # The result stands where the release's finishing stage reads its input.
 rev2-eco: $(REV2)/eco/eco.odb
-$(REV2)/eco/eco.odb: $(BUILD)/final/final.odb $(REV2)/compare/patch.tcl eco/functional_eco.tcl $(FLOW_SCRIPTS) \
-  constraints/func.sdc
+$(REV2)/eco/eco.odb: $(BUILD)/final/final.odb $(REV2)/compare/patch.tcl eco/functional_eco.tcl eco/eco_finish.tcl \
+  eco/pin_access.tcl $(FLOW_SCRIPTS) constraints/func.sdc
 	mkdir -p $(REV2)/eco
 	ln -sfn $(abspath $(BUILD)/memories) $(REV2)/memories
 	BUILD=$(BUILD) INPUT=$(BUILD)/final/final.odb PATCH=$(REV2)/compare/patch.tcl REPORTS=$(REV2)/eco \
-	  OUTPUT=$(REV2)/eco/routed.odb $(OPENROAD) -log $(REV2)/eco/eco.log eco/functional_eco.tcl
+	  OUTPUT=$(REV2)/eco/detailed_route.odb $(OPENROAD) -log $(REV2)/eco/eco.log eco/functional_eco.tcl
+	BUILD=$(BUILD) INPUT=$(REV2)/eco/detailed_route.odb REPORTS=$(REV2)/eco OUTPUT=$(REV2)/eco/routed.odb \
+	  $(OPENROAD) -log $(REV2)/eco/eco_finish.log eco/eco_finish.tcl
 	BUILD=$(BUILD) DATABASE=$(REV2)/eco/routed.odb OUT=$(REV2)/eco/extracted REQUIRE_CLEAN=1 \
 	  $(OPENROAD) -log $(REV2)/eco/extract.log flow/extract.tcl
 	mv $(REV2)/eco/routed.odb $@

@@ -49,9 +49,7 @@ puts "ECO: [llength $fillers] fill cells taken out"
 # Every cell of the release is locked, so that legalization and antenna
 # repair move only what the ECO adds.
 set locked {}
-set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -247,54 +245,14 @@ write_db $reports/global_route.odb
 
 set drt_args [list -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$drt_args
-for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  global_connect
-  detailed_route {*}$drt_args
-}
-check_antennas -report_file $reports/antennas.rpt
-if {![design_is_routed]} { error "unrouted nets remain" }
-puts "ECO: [llength [blocked_pins]] nets end on a pin at a window edge after the route"
 
-# FILL AND DATABASE
-# The old fill goes back wherever no new gate or diode stands, then the
-# remaining gaps are filled.
-set occupied {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    set box [$inst getBBox]
-    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-set fill_kept 0
-set list [open $reports/fill_removed.txt w]
-foreach filler $fillers {
-  lassign $filler name master_name x y orient
-  set master [[ord::get_db] findMaster $master_name]
-  set right [expr {$x + [$master getWidth]}]
-  set blocked 0
-  if {[dict exists $occupied $y]} {
-    foreach span [dict get $occupied $y] {
-      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
-        set blocked 1
-        break
-      }
-    }
-  }
-  if {$blocked} {
-    puts $list "$name\tfill under a new cell"
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr fill_kept
-}
+# DATABASE
+# Antenna repair and fill run in a session of their own (eco/eco_finish.tcl):
+# in this one repair_antennas crashed on an instance that the ECO had removed.
+set list [open $reports/fill.txt w]
+foreach filler $fillers { puts $list $filler }
 close $list
-puts "ECO: [expr {[llength $fillers] - $fill_kept}] fill cells gave way to new cells"
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
+set list [open $reports/locked.txt w]
+foreach inst $locked { puts $list [list [$inst getName]] }
+close $list
 write_db $::env(OUTPUT)

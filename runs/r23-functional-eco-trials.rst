@@ -78,6 +78,30 @@ multiplexers. r22's own full route went from 17,524 to 2,816 violations at
 pass 3 and reached 0 at pass 21; the ECO's route in r22 went from 11,823 to
 7,566, 6,611 and 4,736 in its first four passes, about nine minutes each.
 
+Placement on the removed gates' sites
+-------------------------------------
+
+The copied multiplexer gates read the same register outputs and select nets
+as the removed ones, which the release's placement had put where their
+wires are short. In the last trial (commit b3e1452) each new gate starts at
+the mean position of the removed gates that read one of its nets (54 of 189),
+and the others at the mean of their drivers; legalization then moved the
+gates 333.6 um in total (2,244.8 um before) and at most 7.7 um. The router
+went::
+
+  [INFO DRT-0199]   Number of violations = 2781.
+  [INFO DRT-0199]   Number of violations = 1462.
+  [INFO DRT-0199]   Number of violations = 1271.
+  [INFO DRT-0199]   Number of violations = 484.
+  [INFO DRT-0199]   Number of violations = 148.
+  [INFO DRT-0199]   Number of violations = 81.
+  [INFO DRT-0199]   Number of violations = 10.
+  [INFO DRT-0199]   Number of violations = 10.
+  [INFO DRT-0199]   Number of violations = 0.
+
+nine passes in about 13 minutes at seven threads, against 1,320 left after
+ten passes before.
+
 Not checked
 -----------
 
