@@ -52,7 +52,7 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 
@@ -249,10 +249,10 @@ detailed_route {*}$drt_args
 # DATABASE
 # Antenna repair and fill run in a session of their own (eco/eco_finish.tcl):
 # in this one repair_antennas crashed on an instance that the ECO had removed.
+write_db $::env(OUTPUT)
 set list [open $reports/fill.txt w]
 foreach filler $fillers { puts $list $filler }
 close $list
 set list [open $reports/locked.txt w]
-foreach inst $locked { puts $list [list [$inst getName]] }
+foreach name $locked { puts $list [list $name] }
 close $list
-write_db $::env(OUTPUT)
