@@ -58,10 +58,12 @@ puts "ECO: [expr {$fill_count - $fill_kept}] fill cells gave way to new cells"
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # DATABASE
-# The cells that the ECO locked are released; the tap cells stay locked.
+# The cells that the ECO locked are released, except those it removed; the
+# tap cells stay locked.
 set locked_file [open $reports/locked.txt]
 while {[gets $locked_file name] >= 0} {
-  [$block findInst [lindex $name 0]] setPlacementStatus PLACED
+  set inst [$block findInst [lindex $name 0]]
+  if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
 }
 close $locked_file
 check_placement -verbose
