@@ -6,12 +6,45 @@ set reports $::env(REPORTS)
 set block [ord::get_db_block]
 
 # ANTENNAS
+# repair_antennas crashes on this database (signal 11 in
+# RepairAntennas::setDiodeLoc, also in a fresh session), so a diode is put
+# beside each violating gate pin here, and its net is routed again.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set drt_args [list -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
-for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+set diodes 0
+for {set pass 1} {$pass <= 3 && [check_antennas -report_file $reports/antennas_$pass.rpt]} {incr pass} {
+  set violations {}
+  set report [open $reports/antennas_$pass.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net_name]} continue
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_path]} continue
+    if {[string match *VIOLATED* $line]} { dict set violations $pin_path $net_name }
+  }
+  close $report
+  if {![dict size $violations]} { error "check_antennas reports violations, but none was read from its report" }
+
+  global_route -start_incremental
+  set nets {}
+  dict for {pin_path net_name} $violations {
+    set inst [$block findInst [string range $pin_path 0 [expr {[string last / $pin_path] - 1}]]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} { error "antenna report names $pin_path on $net_name, which the database lacks" }
+    incr diodes
+    set diode [odb::dbInst_create $block $diode_master eco_rev2_diode_$diodes]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    dict set nets $net_name $net
+  }
+  detailed_placement
   global_connect
+  dict for {net_name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
   detailed_route {*}$drt_args
 }
+puts "ECO: $diodes antenna diodes"
 check_antennas -report_file $reports/antennas.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
 puts "ECO: [llength [blocked_pins]] nets end on a pin at a window edge after the route"
