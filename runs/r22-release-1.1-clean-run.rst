@@ -40,6 +40,38 @@ The ECO
 -------
 
 The rev2 stages repeated r23's patch exactly (the same 189 cells, 72
-endpoints proved, 151 cells removed), and 358 nets lost their wires. The
-detailed route went from 11,823 violations after its first pass to 7,566,
-6,611, 4,736 and 3,722, about nine minutes a pass.
+endpoints proved, 151 cells removed), and 358 nets lost their wires. With
+the copied gates at their registers (e4b6bd6) the detailed route went from
+11,823 violations after its first pass to 7,566, 6,611, 4,736, 3,722, 2,691,
+2,103, 1,864, 1,457 and 1,320, about nine minutes a pass, and was stopped.
+With the gates on the removed gates' sites (b3e1452) the first passes went
+2,781, 1,462, 1,271 and 484; that run was stopped too, because the same
+script had crashed in repair_antennas in r23's trial. The stage was started
+a third time at 46f27e0, with antenna repair and fill in a session of their
+own, at twelve threads (``make rev2-checks THREADS=12``), since only the
+rev2 stages remained. It routed to 0 violations and then failed while
+writing the list of locked cells, on the name of a removed instance. At
+66b70ad the fourth start wrote the routed database first::
+
+  [INFO DRT-0199]   Number of violations = 2781.
+  [INFO DRT-0199]   Number of violations = 1462.
+  [INFO DRT-0199]   Number of violations = 1271.
+  [INFO DRT-0199]   Number of violations = 484.
+  [INFO DRT-0199]   Number of violations = 148.
+  [INFO DRT-0199]   Number of violations = 81.
+  [INFO DRT-0199]   Number of violations = 10.
+  [INFO DRT-0199]   Number of violations = 10.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Five nets then broke the side-area antenna ratio (four of them into copied
+gates), and repair_antennas crashed in the new finishing session as well::
+
+  [INFO GRT-0012] Found 21 antenna violations.
+  Signal 11 received
+   2# odb::dbInst::getBBox()
+   3# grt::RepairAntennas::setDiodeLoc(...)
+
+At 0f6cb27 the finishing script places its own diodes. Its commands, the
+extraction and the move to eco.odb were run by hand on the routed database
+with the recipe's arguments, and ``make rev2-checks THREADS=12`` went on from
+there.
