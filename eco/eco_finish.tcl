@@ -50,45 +50,25 @@ if {![design_is_routed]} { error "unrouted nets remain" }
 puts "ECO: [llength [blocked_pins]] nets end on a pin at a window edge after the route"
 
 # FILL
-# The release's fill goes back under its old name wherever no cell stands,
-# then the remaining gaps are filled.
-set occupied {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set fill_kept 0
+# filler_placement names each fill cell by its row and site, so the release's
+# fill comes back under its old names wherever no new cell stands. Fill cells
+# of the release that are not back, or not as they were, are listed.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set fill_count 0
+set fill_gone 0
 set list [open $reports/fill_removed.txt w]
 set fill_file [open $reports/fill.txt]
 while {[gets $fill_file filler] >= 0} {
   incr fill_count
   lassign $filler name master_name x y orient
-  set master [[ord::get_db] findMaster $master_name]
-  set right [expr {$x + [$master getWidth]}]
-  set blocked 0
-  if {[dict exists $occupied $y]} {
-    foreach span [dict get $occupied $y] {
-      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
-        set blocked 1
-        break
-      }
-    }
-  }
-  if {$blocked} {
-    puts $list "$name\tfill under a new cell"
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr fill_kept
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master_name && [$inst getLocation] eq [list $x $y]} continue
+  puts $list "$name\tfill under a new cell"
+  incr fill_gone
 }
 close $fill_file
 close $list
-puts "ECO: [expr {$fill_count - $fill_kept}] fill cells gave way to new cells"
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+puts "ECO: $fill_gone of $fill_count fill cells of the release gave way to new cells"
 
 # DATABASE
 # The cells that the ECO locked are released, except those it removed; the
