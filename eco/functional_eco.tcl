@@ -204,6 +204,42 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 puts "ECO: [dict size $sited] new cells start on the sites of removed gates"
 
+# REPAIR OF THE NEW NETS
+# The copied gates come without the synthesized buffers, and one of them
+# drives the enables of 52 ring registers: r22's fourth start left 9.35 ns of
+# slew there and -2.9 ns of setup. repair_design runs on placement
+# parasitics with every other net and cell held, so that it buffers and
+# sizes only what the ECO added.
+estimate_parasitics -placement
+set_dont_touch [get_nets *]
+set_dont_touch [get_cells *]
+set new_nets {}
+foreach inst $added {
+  unset_dont_touch [get_cells [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set new_nets [$net getName] 1 }
+  }
+}
+foreach name [dict keys $new_nets] {
+  if {[string match eco_* $name]} { unset_dont_touch [get_nets $name] }
+}
+keep_data_repair_off_clock_cells
+set names_before {}
+foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
+repair_design
+foreach inst [$block getInsts] {
+  if {[dict exists $names_before [$inst getName]]} continue
+  lappend added $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+  }
+}
+unset_dont_touch [get_nets *]
+unset_dont_touch [get_cells *]
+puts "ECO: [llength $added] cells added with the repair's buffers"
+
 # PLACEMENT
 # New cells come without supply connections, so global_connect joins them.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
