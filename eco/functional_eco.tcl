@@ -221,13 +221,26 @@ foreach inst $added {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set new_nets [$net getName] 1 }
   }
 }
+# The registers on the new nets are freed too, since a buffer must take over
+# their pins; none of them may change its master.
 foreach name [dict keys $new_nets] {
-  if {[string match eco_* $name]} { unset_dont_touch [get_nets $name] }
+  if {![string match eco_* $name]} continue
+  unset_dont_touch [get_nets $name]
+  foreach iterm [[$block findNet $name] getITerms] {
+    unset_dont_touch [get_cells [list [[$iterm getInst] getName]]]
+  }
 }
 keep_data_repair_off_clock_cells
 set names_before {}
-foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
+foreach inst [$block getInsts] { dict set names_before [$inst getName] [[$inst getMaster] getName] }
 repair_design
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $names_before $name] && [dict get $names_before $name] ne [[$inst getMaster] getName]
+      && [lsearch -exact $added $inst] < 0} {
+    error "repair_design resized $name, a cell of the release"
+  }
+}
 foreach inst [$block getInsts] {
   if {[dict exists $names_before [$inst getName]]} continue
   lappend added $inst
