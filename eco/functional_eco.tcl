@@ -204,54 +204,51 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 puts "ECO: [dict size $sited] new cells start on the sites of removed gates"
 
-# REPAIR OF THE NEW NETS
+# BUFFERS ON THE NEW NETS
 # The copied gates come without the synthesized buffers, and one of them
 # drives the enables of 52 ring registers: r22's fourth start left 9.35 ns of
-# slew there and -2.9 ns of setup. repair_design runs on placement
-# parasitics with every other net and cell held, so that it buffers and
-# sizes only what the ECO added.
-estimate_parasitics -placement
-set_dont_touch [get_nets *]
-set_dont_touch [get_cells *]
-set new_nets {}
+# slew there and -2.9 ns of setup. repair_design, with every other net held,
+# stopped with RSZ-3006 on that net. Each new net with more than eight loads
+# gets a buf_4 for every eight of them, in order of position, and its driver
+# is sized up to drive the buffers.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set buffers 0
 foreach inst $added {
-  unset_dont_touch [get_cells [$inst getName]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set new_nets [$net getName] 1 }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list {*}[[$iterm getInst] getLocation] $iterm] }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group [lrange $loads $first [expr {$first + 7}]]
+      incr buffers
+      set buffer [odb::dbInst_create $block $buffer_master eco_rev2_buffer_$buffers]
+      set buffered [odb::dbNet_create $block eco_rev2_buffer_${buffers}_X]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend added $buffer
+      dict set touched [$buffered getName] 1
+    }
+    set stronger [[ord::get_db] findMaster [regsub {_[0-9]+$} [[$inst getMaster] getName] _4]]
+    if {$stronger ne "NULL"} { $inst swapMaster $stronger }
   }
 }
-# The registers on the new nets are freed too, since a buffer must take over
-# their pins; none of them may change its master.
-foreach name [dict keys $new_nets] {
-  if {![string match eco_* $name]} continue
-  unset_dont_touch [get_nets $name]
-  foreach iterm [[$block findNet $name] getITerms] {
-    unset_dont_touch [get_cells [list [[$iterm getInst] getName]]]
-  }
-}
-keep_data_repair_off_clock_cells
-set names_before {}
-foreach inst [$block getInsts] { dict set names_before [$inst getName] [[$inst getMaster] getName] }
-repair_design
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $names_before $name] && [dict get $names_before $name] ne [[$inst getMaster] getName]
-      && [lsearch -exact $added $inst] < 0} {
-    error "repair_design resized $name, a cell of the release"
-  }
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $names_before [$inst getName]]} continue
-  lappend added $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-  }
-}
-unset_dont_touch [get_nets *]
-unset_dont_touch [get_cells *]
-puts "ECO: [llength $added] cells added with the repair's buffers"
+puts "ECO: $buffers buffers on new nets"
 
 # PLACEMENT
 # New cells come without supply connections, so global_connect joins them.
