@@ -478,17 +478,17 @@ def main():
             raise SystemExit(f"cone_patch: routed endpoint {point} does not match the released netlist")
 
     # NEW CONES
-    # Every routed net is a candidate for reuse. A driver that is a logic gate is
-    # preferred to a buffer's output, and a port's own net is never reused.
+    # Every routed net is a candidate for reuse, a port's own net never. The
+    # release buffered its high-fanout nets, so a copy of such a net behind a
+    # buffer with few loads is preferred to its root: in r22 new loads on the
+    # roots left 4.1 ns of slew behind a nor2_1.
     available = {}
     for net, key in routed_keys.items():
         if net in routed.inputs:
             continue
         driver = routed.driver.get(net)
-        rank = 1
-        if driver:
-            base = base_name(routed.cells[driver[0]][0])
-            rank = 0 if not BUFFER.match(base) else 1
+        buffered = driver is not None and BUFFER.match(base_name(routed.cells[driver[0]][0])) is not None
+        rank = (0 if buffered else 1, len(routed.loads.get(net, ())), net)
         if key not in available or rank < available[key][0]:
             available[key] = (rank, net)
 

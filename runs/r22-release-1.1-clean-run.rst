@@ -75,3 +75,22 @@ At 0f6cb27 the finishing script places its own diodes. Its commands, the
 extraction and the move to eco.odb were run by hand on the routed database
 with the recipe's arguments, and ``make rev2-checks THREADS=12`` went on from
 there.
+
+The finishing session then put six diodes on the five nets and routed them
+to 0 violations, but check_placement failed: calling filler_placement after
+putting the release's fill back by name doubled every restored cell
+(``FILLER_9_949_1 overlaps FILLER_9_949``). At 8d0efcf filler_placement
+alone refills, under the release's names wherever a gap is unchanged (437 of
+381,009 fill cells gave way). The stage's own extraction then failed::
+
+  extracted, slow max: worst slack -2.923 ns, tns -43.079 ns
+  Error: extract.tcl, 53 ECO stage leaves violations: slow max slack -2.923 ns,
+    295 electrical violations in build/rev2/eco/extracted/electrical.rpt
+
+One copied gate drove the enables (DE) of 52 ring registers, 9.35 ns of
+slew against 0.75, because the copy leaves out the synthesized buffers.
+repair_design on the new nets alone, with the rest held by dont_touch,
+stopped twice with RSZ-3006 (2723389, 08f5b10). At b33dcc1 the ECO script
+puts a buf_4 on every eight loads of a new net with more than eight (seven
+buffers) and sizes its driver up, and the stage was started again.
+
