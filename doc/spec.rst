@@ -625,7 +625,8 @@ The ECO runs in these steps:
   and a single gate that fails the proof gives way to a copy.
 * eco/functional_eco.tcl adds the gates, removes the gates and diodes left
   without loads, starts each new gate where removed gates read the same nets
-  (or beside its drivers), legalizes the new gates with every other cell
+  (or beside its drivers), puts a buffer on every eight loads of a new net
+  with more than eight, legalizes the new cells with every other cell
   locked, and routes only the nets whose pins changed,
   together with the nets that would stop the router (run r21). Antenna
   repair, fill, extraction and a timing and electrical check follow.

@@ -88,6 +88,9 @@ r21     d2d859f     2          ECO route       -         -         -         -  
 r22     07d2e7a     2          sign-off        +0.115    0.000     +0.023    0         0 (deck)    clean clone, release 1.0
                                                                                                     rebuilt: SIGNOFF PASS, 30
                                                                                                     checks, equal to r17
+r22     b33dcc1     2          ECO             -3.087    -         +0.020    0         0           revision 0x02 in the clean clone:
+                                                                                                    routed clean, extraction failed
+                                                                                                    (248 slew misses); see record
 r23     e4b6bd6     2          ECO route       -         -         -         0         4,736       revision 0x02 trials: 189 cells
                                                                                                     added, 151 removed; router
                                                                                                     converging slowly

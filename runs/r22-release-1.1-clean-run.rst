@@ -94,3 +94,24 @@ stopped twice with RSZ-3006 (2723389, 08f5b10). At b33dcc1 the ECO script
 puts a buf_4 on every eight loads of a new net with more than eight (seven
 buffers) and sizes its driver up, and the stage was started again.
 
+That start (b33dcc1) routed to 0 violations (2,798, 1,361, 1,323, 447, 109,
+95, 5, 5, 0), put eight diodes on the antenna nets, and gave 448 of the
+release's fill cells way. By a count of instances against release 1.0's
+final database, 196 cells (189 copied gates and 7 buffers), 8 diodes and
+339 fill cells were added, 149 cells, 2 diodes and 332 fill cells removed,
+116 fill cells changed size, and no cell moved. Its extraction still failed::
+
+  extracted, slow max: worst slack -3.087 ns
+  extracted, fast min: worst slack 0.020 ns
+  Error: extract.tcl, 53 ECO stage leaves violations: slow max slack -3.087 ns,
+    248 electrical violations in build/rev2/eco/extracted/electrical.rpt
+
+The worst path runs from u_registers/access_index[0] through
+u_registers/_3761_, a nor2_1 that the patch had given eleven loads (4.11 ns
+of slew), to read-data bit 9. The patch had put new loads on the roots of
+nets that the release had buffered. At 70f3274 it takes the buffered copy
+with the fewest loads, and the stage was started an eighth time at 01:11.
+It had not finished when this record was written, so release 1.1 has no
+routed database that passed the stage's own check, no views and no
+sign-off.
+

@@ -150,11 +150,21 @@ Release 1.1 is **not signed off yet**. What stands (runs r20 to r23):
 * Release 1.0's `make signoff` in the clean clone of r22 (07d2e7a) ended
   SIGNOFF PASS with figures equal to r17's.
 
-Open: the ECO's detailed route converges slowly in the register file, where
-the copied read multiplexers of read-data bits 8 and 9 join its select nets
-(runs/r23-functional-eco-trials.rst). The 1.1 views, the LEF and pin-order
-comparison with 1.0, the own checks and the sign-off of
-signoff/cluny_ntx_rev2.toml have not run on a finished ECO layout.
+Open: the ECO stage has not yet produced a routed database that passes its
+own extraction check, so release 1.1 has no views, no LEF and pin-order
+comparison with 1.0, no own checks and no sign-off of
+signoff/cluny_ntx_rev2.toml. In r22 the copied gates at their registers
+left the router at 1,320 violations after ten passes; started on the
+removed gates' sites they route to 0 in nine. repair_antennas crashes on
+the ECO's database, so the ECO places its own diodes. The last complete
+start (b33dcc1) failed its extraction at -3.087 ns setup and 248 slew
+violations, because the patch hung new loads on the unbuffered roots of the
+release's high-fanout nets; the patch now uses their buffered copies
+(70f3274), and that start was still running when this was written
+(runs/r22-release-1.1-clean-run.rst, runs/r23-functional-eco-trials.rst).
+The [frozen] table of signoff/cluny_ntx_rev2.toml still has an empty except
+list and only the cells_moved goal, since the removed cells and the counts
+come from a finished ECO (eco/frozen_except.py writes the list).
 
 ## Layout of the repository
 
