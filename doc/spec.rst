@@ -635,6 +635,9 @@ The ECO runs in these steps:
 
 Its sign-off is signoff/cluny_ntx_rev2.toml. It holds the same locked limits,
 freezes the ports, pins, pin order, outline, clock tree and placement of
-release 1.0, lists each removed cell with its reason, and sets the ECO's own
-targets: no cell moved, and at most the counts of the cone comparison in
-cells added, cells removed and nets rerouted, with an allowance for diodes.
+release 1.0, and sets the ECO's own targets, starting with no cell moved.
+eco/frozen_except.py writes the list of removed cells into it, each with its
+reason, from the lists that the ECO stage writes (build/rev2/eco/removed.txt
+and fill_removed.txt). The limits on cells added, cells removed and nets
+rerouted follow from the counts of a finished ECO; the README says which of
+these are set.
