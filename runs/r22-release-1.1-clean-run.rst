@@ -111,7 +111,11 @@ u_registers/_3761_, a nor2_1 that the patch had given eleven loads (4.11 ns
 of slew), to read-data bit 9. The patch had put new loads on the roots of
 nets that the release had buffered. At 70f3274 it takes the buffered copy
 with the fewest loads, and the stage was started an eighth time at 01:11.
-It had not finished when this record was written, so release 1.1 has no
-routed database that passed the stage's own check, no views and no
-sign-off.
+With the buffered copies the patch removes 146 cells, 94 new gates start on
+removed gates' sites, seven buffers go on new nets, and 355 nets lose their
+wires. The route went 5,298, 2,775, 2,518, 1,102 and then to 0 violations;
+the finishing session's diode reroute went 594, 334, 300, 68 and was still
+running, with the extraction check after it, when this record was written
+(01:47). Release 1.1 therefore has no routed database that passed the
+stage's own check, no views and no sign-off.
 
