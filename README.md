@@ -138,15 +138,16 @@ comparison and the ECO script, and signoff/cluny_ntx_rev2.toml its sign-off
 Release 1.1 is **not signed off yet**. What stands (runs r20 to r23):
 
 * The patched copy's lock, design and bench pass in CI (.ci/run at e4b6bd6,
-  1,299 s). The patched bench fails on release 1.0's synthesized
-  and final netlists in every run, at the first request to node 10 ("answered
+  1,299 s, r24). The patched bench fails on release 1.0's synthesized
+  and final netlists in every run (r22, scratch configuration at 07d2e7a), at the first request to node 10 ("answered
   header a101 left as a101"), which is the change it must see.
 * The cone comparison (eco/cone_patch.py) finds 72 of 14,133 endpoints
   changed and writes a patch of 189 cells, which is proved equal to the
-  patched synthesized netlist at all 72 before any layout edit. The ECO
-  removes 151 cells that lose their loads.
-* DRT-1231, which stopped every earlier ECO reroute, is explained and
-  avoided (runs/r21-drt-1231-cause.rst).
+  patched synthesized netlist at all 72 before any layout edit (r22 at
+  e4b6bd6). The ECO removes the cells that lose their loads: 151 at
+  e4b6bd6, 146 at 70f3274 (r22).
+* DRT-1231, which stopped every earlier ECO reroute, is explained (r21, on
+  r17's databases) and avoided since d2d859f (runs/r21-drt-1231-cause.rst).
 * Release 1.0's `make signoff` in the clean clone of r22 (07d2e7a) ended
   SIGNOFF PASS with figures equal to r17's.
 
