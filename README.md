@@ -84,7 +84,7 @@ the last classes:
   found nothing to repair, so the routed database went to the final stage
   unchanged.
 
-Open: nothing fails and nothing is pending (signoff/pending is empty). The
+Open for release 1.0: nothing fails and nothing is pending (signoff/pending is empty). The
 known weaknesses below fail no check and are open work:
 
 * Hold at ff has +0.023 ns (r17, 70e6622), on a scan data input
