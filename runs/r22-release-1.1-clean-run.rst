@@ -114,8 +114,14 @@ with the fewest loads, and the stage was started an eighth time at 01:11.
 With the buffered copies the patch removes 146 cells, 94 new gates start on
 removed gates' sites, seven buffers go on new nets, and 355 nets lose their
 wires. The route went 5,298, 2,775, 2,518, 1,102 and then to 0 violations;
-the finishing session's diode reroute went 594, 334, 300, 68 and was still
-running, with the extraction check after it, when this record was written
-(01:47). Release 1.1 therefore has no routed database that passed the
-stage's own check, no views and no sign-off.
+the finishing session's two diode rounds then routed to 0 as well. Its
+extraction failed again (02:05)::
+
+  extracted, fast min: worst slack 0.021 ns, tns 0.000 ns
+  Error: extract.tcl, 53 ECO stage leaves violations: slow max slack -2.475 ns,
+    236 electrical violations in build/rev2/eco/extracted/electrical.rpt
+
+Its paths were not read before the session ended. Release 1.1 therefore has
+no routed database that passed the stage's own check, no views and no
+sign-off.
 

@@ -161,7 +161,8 @@ the ECO's database, so the ECO places its own diodes. The last complete
 start (b33dcc1) failed its extraction at -3.087 ns setup and 248 slew
 violations, because the patch hung new loads on the unbuffered roots of the
 release's high-fanout nets; the patch now uses their buffered copies
-(70f3274), and that start was still running when this was written
+(70f3274); that start routed clean too but failed its extraction at
+-2.475 ns and 236 slew violations, whose paths are not yet read
 (runs/r22-release-1.1-clean-run.rst, runs/r23-functional-eco-trials.rst).
 The [frozen] table of signoff/cluny_ntx_rev2.toml still has an empty except
 list and only the cells_moved goal, since the removed cells and the counts
