@@ -2,10 +2,16 @@
 """Functional patch from two synthesized netlists onto a routed netlist.
 
 Compares the released and the patched synthesized netlists endpoint by
-endpoint (register and clock gate inputs, SRAM inputs, output ports), then
-copies the new fan-in cone of every changed endpoint onto the routed netlist,
-reusing each routed net that computes the same structure. Writes the patch as
-Tcl data for eco/functional_eco.tcl and a report of the changed cones.
+endpoint (register and clock gate inputs, SRAM inputs, output ports). For
+each endpoint whose function changed, it looks for a small patch on the
+routed netlist: one gate on the endpoint's routed net and one routed net, or
+that gate fed by one AND gate of two to four routed nets of the endpoint's
+cone. Candidates come from simulation on random values and on the solver's
+counterexamples; each is proven by Yosys's SAT solver, and a refuted one
+gives its counterexample to the next round of the search. An endpoint left
+without one takes a copy of its new fan-in cone, reusing each routed net
+that computes the same structure. Writes the patch as Tcl data for
+eco/functional_eco.tcl and a report of the changed cones.
 """
 
 import argparse
@@ -270,8 +276,10 @@ def unproven_endpoints(released, patched, points, folder, liberty, stem="cones")
     return unproven, total, proven
 
 
-WIDTH = 4096
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
+VARIANTS = 48
+ROUNDS = 6
 
 
 def liberty_functions(path):
@@ -300,6 +308,8 @@ PATTERNS = []
 
 
 def leaf_value(key):
+    if len(PATTERNS) > WIDTH:
+        raise SystemExit(f"cone_patch: {len(PATTERNS)} patterns for {WIDTH} simulated bits")
     digest = hashlib.sha256(repr(key).encode()).digest()
     value = random.Random(digest).getrandbits(WIDTH)
     for bit, pattern in enumerate(PATTERNS):
@@ -308,31 +318,46 @@ def leaf_value(key):
     return value
 
 
-def counterexamples(released, patched, points, folder, liberty):
+def counterexamples(released, patched, points, folder, liberty, stem="differ"):
     """One input pattern for each endpoint whose two cones differ, from
-    Yosys's SAT solver, keyed as the simulation keys its leaves."""
+    Yosys's SAT solver, keyed as the simulation keys its leaves, and the
+    endpoints that the solver proves equal. Inputs are defined and undefined
+    values are modelled: with the released side's x ignored and no undefined
+    values modelled, the solver called core_read_data[9] equal, which
+    simulation and a proof with both settings show it is not."""
     released_inputs = write_cone_module(released, "released", points["released"],
-                                        os.path.join(folder, "released_differ.v"), "r")
+                                        os.path.join(folder, f"released_{stem}.v"), "r")
     patched_inputs = write_cone_module(patched, "patched", points["patched"],
-                                       os.path.join(folder, "patched_differ.v"), "p", released_inputs)
+                                       os.path.join(folder, f"patched_{stem}.v"), "p", released_inputs)
     write_cone_module(released, "released", points["released"],
-                      os.path.join(folder, "released_differ.v"), "r", patched_inputs)
+                      os.path.join(folder, f"released_{stem}.v"), "r", patched_inputs)
     lines = [f"read_liberty -ignore_miss_func {liberty}",
-             f"read_verilog {folder}/released_differ.v {folder}/patched_differ.v",
+             f"read_verilog {folder}/released_{stem}.v {folder}/patched_{stem}.v",
              "hierarchy -check", "flatten",
-             "miter -equiv -flatten -make_outcmp -ignore_gold_x released patched miter",
+             "miter -equiv -flatten -make_outcmp released patched miter",
              "hierarchy -top miter"]
     for index, (point, net) in enumerate(points["patched"]):
         lines.append(f"log PATTERN {index}")
-        lines.append(f"sat -prove {port_name('cmp_d:' + point[0] + ':' + point[1])} 1 -show-inputs miter")
-    script = os.path.join(folder, "differ.ys")
+        lines.append(f"sat -prove {port_name('cmp_d:' + point[0] + ':' + point[1])} 1 "
+                     "-set-def-inputs -enable_undef -show-inputs miter")
+    script = os.path.join(folder, f"{stem}.ys")
     open(script, "w").write("\n".join(lines) + "\n")
-    log_path = os.path.join(folder, "differ.log")
+    log_path = os.path.join(folder, f"{stem}.log")
     result = subprocess.run(["yosys", "-q", "-l", log_path, "-s", script], capture_output=True, text=True)
     if result.returncode != 0:
         raise SystemExit(f"cone_patch: yosys failed: {result.stderr[-2000:]}")
-    patterns = []
-    for section in open(log_path).read().split("PATTERN ")[1:]:
+    patterns = {}
+    equal = set()
+    sections = open(log_path).read().split("PATTERN ")[1:]
+    if len(sections) != len(points["patched"]):
+        raise SystemExit(f"cone_patch: {len(sections)} solver sections for {len(points['patched'])} endpoints")
+    for section in sections:
+        index = int(section.split()[0])
+        if "no model found: SUCCESS!" in section:
+            equal.add(points["patched"][index][0])
+            continue
+        if "model found: FAIL!" not in section:
+            raise SystemExit(f"cone_patch: no solver verdict for endpoint {index}")
         pattern = {}
         for match in re.finditer(r"^\s+\\in_(q|pi):(\S+)\s+\S+\s+\S+\s+([01])\s*$", section, re.M):
             kind, name, bit = match.groups()
@@ -341,9 +366,23 @@ def counterexamples(released, patched, points, folder, liberty):
                 pattern[("Q", instance, pin)] = int(bit)
             else:
                 pattern[("PI", name)] = int(bit)
-        if pattern:
-            patterns.append(pattern)
-    return patterns
+        if not pattern:
+            raise SystemExit(f"cone_patch: no counterexample read for endpoint {index}")
+        patterns[points["patched"][index][0]] = pattern
+    return patterns, equal
+
+
+def with_variants(patterns):
+    """Each counterexample, and each also with every leaf flipped at a rate of
+    one in sixteen and one in six, so that the rare condition under which an
+    endpoint changes is met on many bits and missed just beside them."""
+    variants = []
+    for index, pattern in enumerate(patterns):
+        rng = random.Random(f"{len(PATTERNS)} {index}")
+        for rate in (1 / 16, 1 / 6):
+            for _ in range(VARIANTS):
+                variants.append({key: bit ^ (rng.random() < rate) for key, bit in pattern.items()})
+    return list(patterns) + variants
 
 
 def simulate(netlist, functions):
@@ -498,8 +537,15 @@ def main():
     # The proof below accepts it or sends the endpoint back to a cone copy.
     points = {"released": [(p, routed_points[p]) for p in changed],
               "patched": [(p, patched_points[p]) for p in changed]}
-    PATTERNS.extend(counterexamples(routed, patched, points, folder, arguments.liberty))
+    patterns, equal = counterexamples(routed, patched, points, folder, arguments.liberty)
+    PATTERNS.extend(with_variants(patterns.values()))
     report.append(f"counterexamples from the solver: {len(PATTERNS)}")
+    # Endpoints that equiv_simple left open but the solver proves equal over
+    # their whole cones need no patch.
+    report.append(f"proven equal by the solver, not patched: {len(equal)}")
+    for point in sorted(equal):
+        report.append(f"  {point[0]} {point[1]}")
+    changed = [p for p in changed if p not in equal]
     functions = liberty_functions(arguments.liberty)
     patched_values = simulate(patched, functions)
     routed_values = simulate(routed, functions)
@@ -524,20 +570,24 @@ def main():
             frontier = following
         return order[1:]
 
-    def rectifiers(point):
+    def rectifiers(point, source):
         """Second inputs that make one gate on the endpoint's routed net give
-        its patched function: routed nets first, then nets of its patched cone,
-        which are copied."""
+        its patched function: routed nets, or nets of its patched cone, which
+        are copied."""
         new = patched_values[patched_points[point]]
         old = routed_values[routed_points[point]]
         module = point[0].split("/")[0] + "/"
-        ordered = [("routed", n, routed_values[n]) for n in candidates if n.startswith(module)]
-        ordered += [("patched", n, patched_values[n]) for n in cone_nets(patched_points[point])]
+        if source == "routed":
+            ordered = [("routed", n, routed_values[n]) for n in candidates if n.startswith(module)]
+        else:
+            ordered = [("patched", n, patched_values[n]) for n in cone_nets(patched_points[point])]
         found = []
         for cell, old_pin, other_pin, gate in RECTIFIERS:
-            if "and" in cell and new & ~old & MASK:
+            # An AND gate can only clear bits and an OR gate only set them; an
+            # XOR gate can do both ("or2" in its name once barred it).
+            if base_name(cell).startswith("and") and new & ~old & MASK:
                 continue
-            if "or2" in cell and old & ~new & MASK:
+            if base_name(cell).startswith("or") and old & ~new & MASK:
                 continue
             for source, net, value in ordered:
                 if gate(old, value) == new:
@@ -546,13 +596,135 @@ def main():
                         return found
         return found
 
-    options = {point: rectifiers(point) for point in changed}
+    def routed_cone(net, limit=4000):
+        """Nets of the routed netlist's cone of an endpoint, registers' outputs
+        included, nearest first."""
+        order, seen, frontier = [], {net}, [net]
+        while frontier and len(order) < limit:
+            following = []
+            for current in frontier:
+                driver = routed.driver.get(current)
+                if not driver or routed.kind(driver[0]) == "macro" or "clk" in current:
+                    continue
+                order.append(current)
+                if routed.kind(driver[0]) != "logic":
+                    continue
+                for pin, input_net in routed.cells[driver[0]][1].items():
+                    if pin not in OUTPUT_PINS and input_net not in seen:
+                        seen.add(input_net)
+                        following.append(input_net)
+            frontier = following
+        return order[1:]
+
+    # TWO-GATE PATCHES
+    # Where no single gate serves, the second input of the endpoint's gate
+    # may be one AND gate of two to four routed nets of the endpoint's own
+    # cone, each true or inverted. The revision field's bits change only when
+    # INFO is read, and that condition exists in the released cone of
+    # core_read_data only split over several nets; copied whole, those cones
+    # were 144 gates and missed setup by 2.5 ns (run r22).
+    # Endpoint gates: cell, output, pin of the released net, pin of the
+    # condition, whether the condition is true where the patch acts, and the
+    # bits where the condition must be 1 and 0.
+    ENDPOINT_GATES = [
+        ("sky130_fd_sc_hd__and2b_1", "X", "B", "A_N", lambda old, new: (old & ~new & MASK, new)),
+        ("sky130_fd_sc_hd__and2_1", "X", "A", "B", lambda old, new: (new, old & ~new & MASK)),
+        ("sky130_fd_sc_hd__or2_1", "X", "A", "B", lambda old, new: (new & ~old & MASK, ~new & MASK)),
+        ("sky130_fd_sc_hd__or2b_1", "X", "A", "B_N", lambda old, new: (~new & MASK, new & ~old & MASK)),
+        ("sky130_fd_sc_hd__xor2_1", "X", "A", "B", lambda old, new: (old ^ new, ~(old ^ new) & MASK)),
+        ("sky130_fd_sc_hd__xnor2_1", "Y", "A", "B", lambda old, new: (~(old ^ new) & MASK, old ^ new)),
+    ]
+    # AND gates by the number of true and of inverted inputs: cell, output,
+    # pins for the true inputs, pins for the inverted ones.
+    AND_GATES = {
+        (2, 0): ("and2_1", "X", ("A", "B"), ()), (1, 1): ("and2b_1", "X", ("B",), ("A_N",)),
+        (0, 2): ("nor2_1", "Y", (), ("A", "B")),
+        (3, 0): ("and3_1", "X", ("A", "B", "C"), ()), (2, 1): ("and3b_1", "X", ("B", "C"), ("A_N",)),
+        (1, 2): ("nor3b_1", "Y", ("C_N",), ("A", "B")), (0, 3): ("nor3_1", "Y", (), ("A", "B", "C")),
+        (4, 0): ("and4_1", "X", ("A", "B", "C", "D"), ()),
+        (3, 1): ("and4b_1", "X", ("B", "C", "D"), ("A_N",)),
+        (2, 2): ("and4bb_1", "X", ("C", "D"), ("A_N", "B_N")),
+        (1, 3): ("nor4b_1", "Y", ("D_N",), ("A", "B", "C")),
+        (0, 4): ("nor4_1", "Y", (), ("A", "B", "C", "D")),
+    }
+
+    def covers(ones, zeros, literals, module, starts=6, most=4):
+        """Sets of two to four literals whose AND is 1 on every bit of ones
+        and 0 on every bit of zeros, chosen greedily, each from a different
+        first literal."""
+        usable = [l for l in literals if l[2] & ones == ones]
+        first = sorted(usable, key=lambda l: (zeros & l[2]).bit_count())[:starts]
+        found = []
+        for literal in first:
+            chosen, remaining = [literal], zeros & literal[2]
+            while remaining and len(chosen) < most:
+                # Most bits cleared; among equals, the endpoint's own module,
+                # then the net nearest the endpoint.
+                best = min(usable, key=lambda l: (-(remaining & ~l[2]).bit_count(),
+                                                  not l[0].startswith(module), l[3]))
+                if not (remaining & ~best[2]):
+                    break
+                chosen.append(best)
+                remaining &= best[2]
+            nets = {l[0] for l in chosen}
+            if not remaining and len(chosen) >= 2 and len(nets) == len(chosen):
+                found.append(chosen)
+        return found
+
+    def two_gate(point, limit=12):
+        new = patched_values[patched_points[point]]
+        old = routed_values[routed_points[point]]
+        module = point[0].split("/")[0] + "/"
+        literals = []
+        for distance, net in enumerate(routed_cone(routed_points[point])):
+            value = routed_values[net]
+            literals.append((net, True, value, distance))
+            literals.append((net, False, ~value & MASK, distance))
+        found = []
+        for cell, output, old_pin, other_pin, need in ENDPOINT_GATES:
+            if base_name(cell).startswith("and") and new & ~old & MASK:
+                continue
+            if base_name(cell).startswith("or") and old & ~new & MASK:
+                continue
+            ones, zeros = need(old, new)
+            if not ones:
+                continue
+            for chosen in covers(ones, zeros, literals, module):
+                true = sorted(l[0] for l in chosen if l[1])
+                inverted = sorted(l[0] for l in chosen if not l[1])
+                gate, gate_output, true_pins, inverted_pins = AND_GATES[(len(true), len(inverted))]
+                inputs = tuple(zip(true_pins, true)) + tuple(zip(inverted_pins, inverted))
+                value = MASK
+                for net in true:
+                    value &= routed_values[net]
+                for net in inverted:
+                    value &= ~routed_values[net]
+                result = {"and2b": old & ~value, "and2": old & value, "or2": old | value,
+                          "or2b": old | ~value, "xor2": old ^ value, "xnor2": ~(old ^ value)}[base_name(cell)]
+                if result & MASK != new:
+                    raise SystemExit(f"cone_patch: two-gate search is inconsistent at {point}")
+                found.append((cell, old_pin, other_pin, "gate", (PREFIX + gate, gate_output, inputs), output))
+                if len(found) >= limit:
+                    return found
+        return found
+
+    # In order of preference: one gate on routed nets, two gates on routed
+    # nets; one gate on a copied net only once the rounds below have found
+    # nothing on routed nets.
+    options = {}
+    for point in changed:
+        options[point] = rectifiers(point, "routed") + two_gate(point)
+    # A gate that serves several endpoints is made once: prefer it.
+    shared = Counter(o[4] for found in options.values() for o in found if o[3] == "gate")
+    for point, found in options.items():
+        found.sort(key=lambda o: -shared[o[4]] if o[3] == "gate" else 0)
     single = {point: found[0] for point, found in options.items() if found}
 
     def build(single):
         added = []
         realized = {}
         count = Counter()
+        made = {}
 
         def realize(net, place):
             key = patched_keys[net]
@@ -585,14 +757,30 @@ def main():
         for point in changed:
             place = point[0] if point[0] != "PORT" else None
             if point in single:
-                cell, old_pin, other_pin, source, other = single[point]
+                cell, old_pin, other_pin, source, other = single[point][:5]
                 if source == "patched":
                     other = realize(other, place)
-                count["cells"] += 1
-                name = f"{arguments.prefix}_cell_{count['cells']}"
-                new_net = f"{arguments.prefix}_net_{count['cells']}_X"
-                connections = {"X": new_net, old_pin: routed_points[point], other_pin: other}
-                added.append((name, cell, connections, place, f"patch on {other}"))
+                elif source == "gate":
+                    if other not in made:
+                        gate, output, inputs = other
+                        count["cells"] += 1
+                        name = f"{arguments.prefix}_cell_{count['cells']}"
+                        made[other] = f"{arguments.prefix}_net_{count['cells']}_{output}"
+                        connections = {output: made[other]}
+                        connections.update(dict(inputs))
+                        added.append((name, gate, connections, place,
+                                      "patch condition from " + ", ".join(net for pin, net in inputs)))
+                    other = made[other]
+                # Endpoints on one routed net with one patch share its gate.
+                output = single[point][5] if len(single[point]) > 5 else "X"
+                key = (cell, routed_points[point], other)
+                if key not in made:
+                    count["cells"] += 1
+                    name = f"{arguments.prefix}_cell_{count['cells']}"
+                    made[key] = f"{arguments.prefix}_net_{count['cells']}_{output}"
+                    connections = {output: made[key], old_pin: routed_points[point], other_pin: other}
+                    added.append((name, cell, connections, place, f"patch on {other}"))
+                new_net = made[key]
             else:
                 new_net = realize(patched_points[point], place)
             rewired.append((point, routed_points[point], new_net))
@@ -600,27 +788,85 @@ def main():
 
     # PROOF OF THE PATCH
     # The routed netlist with the patch applied against the patched
-    # synthesized netlist, at every changed endpoint.
-    while True:
+    # synthesized netlist, at every changed endpoint, by Yosys's SAT solver
+    # over the endpoint's whole cone. equiv_simple did not prove patches that
+    # the solver proves. A patch that the solver refutes is dropped, and its
+    # counterexample joins the simulation, so that the next round's search
+    # sees where it failed; an endpoint left without a patch after the last
+    # round takes a copy of its cone, which the solver must prove too.
+    verdicts = {}
+
+    def prove(single):
+        """Builds the patch and proves each endpoint whose patch has not been
+        judged before; returns the patch and the refuted endpoints with their
+        counterexamples."""
         added, rewired = build(single)
         result = with_patch(routed, [(a[0], a[1], a[2]) for a in added],
                             [(point, new) for point, old, new in rewired])
         result_points = {point: new for point, old, new in rewired}
-        points = {"released": [(p, result_points[p]) for p in changed],
-                  "patched": [(p, patched_points[p]) for p in changed]}
-        unproven, total, proven = unproven_endpoints(result, patched, points, folder, arguments.liberty, "patch")
-        wrong = [p for p in unproven if p in single]
-        if not wrong:
+        keys = {p: (p, repr(single.get(p, "copy"))) for p in changed}
+        pending = [p for p in changed if keys[p] not in verdicts]
+        refuting = {}
+        if pending:
+            points = {"released": [(p, result_points[p]) for p in pending],
+                      "patched": [(p, patched_points[p]) for p in pending]}
+            refuting, proven_equal = counterexamples(result, patched, points, folder, arguments.liberty, "patch")
+            for p in pending:
+                verdicts[keys[p]] = p in proven_equal
+        refuted = {p: refuting.get(p) for p in changed if not verdicts[keys[p]]}
+        return added, rewired, refuted, [p for p in changed if verdicts[keys[p]]]
+
+    last = False
+    for round_number in range(1, ROUNDS + 2):
+        refutations = {}
+        while True:
+            added, rewired, refuted, proven_points = prove(single)
+            wrong = [p for p in refuted if p in single]
+            if not wrong:
+                break
+            for point in wrong:
+                if refuted[point] and len(refutations.setdefault(point, [])) < 4:
+                    refutations[point].append(refuted[point])
+                options[point].pop(0)
+                if options[point]:
+                    single[point] = options[point][0]
+                else:
+                    del single[point]
+        if last:
             break
-        for point in wrong:
-            options[point].pop(0)
+        left = [p for p in changed if p not in single and p in refutations]
+        if round_number >= ROUNDS or not left:
+            # Last round: one gate on a copied net where nothing else served.
+            last = True
+            for point in changed:
+                if point not in single:
+                    options[point] = rectifiers(point, "patched")
+                    if options[point]:
+                        single[point] = options[point][0]
+            continue
+        # As many refutations as the simulated width holds, the first of each
+        # endpoint first.
+        ordered = [refutations[p][i] for i in range(4) for p in left if i < len(refutations[p])]
+        room = (WIDTH - len(PATTERNS)) // (1 + 2 * VARIANTS)
+        if room < 1:
+            raise SystemExit("cone_patch: no simulated bits left for the refutations")
+        PATTERNS.extend(with_variants(ordered[:room]))
+        patched_values = simulate(patched, functions)
+        routed_values = simulate(routed, functions)
+        for point in left:
+            options[point] = rectifiers(point, "routed") + two_gate(point)
             if options[point]:
                 single[point] = options[point][0]
-            else:
-                del single[point]
+    proven_equal = set(proven_points)
+    unproven = [p for p in changed if p not in proven_equal]
     if unproven:
         raise SystemExit(f"cone_patch: the patch is not proven at {sorted(unproven)[:5]}")
-    report.append(f"single-gate patches: {len(single)} endpoints; proof of the patch: {proven} of {total} endpoints")
+    total = proven = len(proven_equal)
+    report.append(f"search rounds on routed nets: {round_number - 1}; patterns simulated: {len(PATTERNS)}")
+    kinds = Counter(o[3] for o in single.values())
+    report.append(f"patches on routed nets: {kinds['routed']} endpoints with one gate, {kinds['gate']} with two; "
+                  f"one gate on a copied net: {kinds['patched']}; cone copies: {len(changed) - len(single)}; "
+                  f"proof of the patch by the solver: {proven} of {len(changed)} endpoints")
 
     # PATCH AND REPORT
     with open(arguments.patch, "w") as out:

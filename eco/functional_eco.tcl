@@ -250,12 +250,71 @@ foreach inst $added {
 }
 puts "ECO: $buffers buffers on new nets"
 
+# SIZES OF THE NEW GATES
+# The patch gives gates at their synthesized size, mostly _1, without the
+# repair that sized the release. In r22's eighth start copied nor2_1 and
+# nor3_1 gates that drove several loads across the ring node left 1.07 to
+# 1.21 ns of slew (limit 0.75). Each new gate takes the size that its output
+# needs by the number of loads and the half perimeter of their pins, taken
+# where the cells start: _2 from 3 loads or 60 um, _4 from 6 loads or 150 um.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+}
+set resized 0
+foreach inst $added {
+  set master_name [[$inst getMaster] getName]
+  if {[string match *__buf_* $master_name]} continue
+  set size 1
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads [llength [signal_loads $net]]
+    set span [net_span $net]
+    if {$loads >= 6 || $span >= 150} {
+      set size 4
+    } elseif {($loads >= 3 || $span >= 60) && $size < 2} {
+      set size 2
+    }
+  }
+  if {![regexp {_([0-9]+)$} $master_name -> current] || $current >= $size} continue
+  set stronger [[ord::get_db] findMaster [regsub {_[0-9]+$} $master_name _$size]]
+  if {$stronger eq "NULL" && $size == 4} {
+    set stronger [[ord::get_db] findMaster [regsub {_[0-9]+$} $master_name _2]]
+  }
+  if {$stronger ne "NULL" && [$stronger getName] ne $master_name} {
+    $inst swapMaster $stronger
+    incr resized
+  }
+}
+puts "ECO: $resized new gates sized up"
+
 # PLACEMENT
 # New cells come without supply connections, so global_connect joins them.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Timing and slew at the placement, with wires estimated, to judge the
+# patch before routing; the sign-off judgement is the extraction's.
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3
+if {[info exists ::env(STOP_AFTER_PLACEMENT)]} {
+  write_db $reports/placed.odb
+  exit
+}
 
 # ROUTING
 # The nets whose pins changed lose their wires, so that the router lays them
