@@ -250,6 +250,108 @@ foreach inst $added {
 }
 puts "ECO: $buffers buffers on new nets"
 
+# NEAREST COPY OF A RELEASE NET
+# The release buffered its long nets, and the patch names one copy of each.
+# A new load goes on the copy in the same buffer tree whose driver is
+# nearest to it: in the ninth start the patch's copy of one ring signal
+# stood 490 um from the new gates that read it.
+proc is_data_buffer {inst} {
+  return [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc buffer_tree {net} {
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_data_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set tree [list $net]
+  for {set i 0} {$i < [llength $tree]} {incr i} {
+    foreach iterm [[lindex $tree $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_data_buffer $inst] && ![string match eco_* [$inst getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend tree $output }
+      }
+    }
+  }
+  return $tree
+}
+set moved_loads 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [string match eco_* [$net getName]]
+        || [$net getSigType] ne "SIGNAL"} continue
+    set best $net
+    set best_distance inf
+    foreach candidate [buffer_tree $net] {
+      set driver [net_driver $candidate]
+      if {$driver eq "NULL" || [$candidate getBTerms] ne ""} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      dict set touched [$best getName] 1
+      incr moved_loads
+    }
+  }
+}
+puts "ECO: $moved_loads new loads moved to a nearer copy of their release net"
+
+# TAPS ON RELEASE NETS
+# A release net that gains two or more new loads gives them a buf_2 of
+# their own beside them, so that its driver sees one more load and no new
+# wire across the block: in the ninth start three new loads on the ring
+# node's place9579 took its slew to 1.06 ns at placement.
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set taps 0
+set new_loads {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [string match eco_* [$net getName]]} continue
+    dict lappend new_loads [$net getName] $iterm
+  }
+}
+dict for {name iterms} $new_loads {
+  if {[llength $iterms] < 2} continue
+  set net [$block findNet $name]
+  if {[$net getSigType] ne "SIGNAL"} continue
+  incr taps
+  set tap [odb::dbInst_create $block $tap_master eco_rev2_tap_$taps]
+  set tapped [odb::dbNet_create $block eco_rev2_tap_${taps}_X]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $tapped
+  }
+  [$tap findITerm A] connect $net
+  [$tap findITerm X] connect $tapped
+  $tap setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $tap setPlacementStatus PLACED
+  lappend added $tap
+  dict set touched $name 1
+  dict set touched [$tapped getName] 1
+}
+puts "ECO: $taps release nets give their new loads a buffer"
+
 # SIZES OF THE NEW GATES
 # The patch gives gates at their synthesized size, mostly _1, without the
 # repair that sized the release. In r22's eighth start copied nor2_1 and
@@ -274,13 +376,16 @@ set resized 0
 foreach inst $added {
   set master_name [[$inst getMaster] getName]
   if {[string match *__buf_* $master_name]} continue
-  set size 1
+  # Three or four transistors in series: a nor4_1 into one load left 0.87 ns
+  # of slew at the placement of the ninth start.
+  set stacked [regexp {__(nor3|nor4|nand4|nor3b|nor4b)_} $master_name]
+  set size [expr {$stacked ? 2 : 1}]
   foreach output [$inst getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
     set loads [llength [signal_loads $net]]
     set span [net_span $net]
-    if {$loads >= 6 || $span >= 150} {
+    if {$loads >= 6 || $span >= 150 || ($stacked && $span >= 60)} {
       set size 4
     } elseif {($loads >= 3 || $span >= 60) && $size < 2} {
       set size 2
@@ -311,6 +416,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -digits 3
+report_checks -path_delay max -group_path_count 3 -digits 3
 if {[info exists ::env(STOP_AFTER_PLACEMENT)]} {
   write_db $reports/placed.odb
   exit
