@@ -616,20 +616,29 @@ The ECO runs in these steps:
 * eco/cone_patch.py compares the released and patched synthesized netlists at
   every register, clock gate and SRAM input and every output port. Endpoints
   whose cones differ in structure are proved equal or not by Yosys's
-  equiv_simple. An endpoint not proved equal takes one gate on its routed net
-  where a second net makes that gate give the patched function, and otherwise
-  the patched netlist's cone. Gates are copied onto the routed netlist where
-  no routed net already computes the same structure, with buffers and drive
-  strengths left aside. The routed netlist with the patch applied is then
-  proved equal to the patched synthesized netlist at every changed endpoint,
-  and a single gate that fails the proof gives way to a copy.
+  equiv_simple, and those it leaves open by Yosys's SAT solver over the whole
+  cone, with every input defined and undefined values modelled. For each
+  endpoint whose function changed, the script looks for a patch on routed
+  nets: one gate on the endpoint's routed net and one other routed net, or
+  that gate fed by one AND gate of two to four nets of the endpoint's routed
+  cone, each true or inverted. Candidates come from simulating both netlists
+  on random values and on the solver's counterexamples; the solver then
+  proves each candidate, and a refuted one gives its counterexample to the
+  next round of the search. An endpoint left without such a patch takes the
+  patched netlist's cone, copied where no routed net already computes the
+  same structure. The routed netlist with the patch applied is proved equal
+  to the patched synthesized netlist at every changed endpoint by the same
+  solver.
 * eco/functional_eco.tcl adds the gates, removes the gates and diodes left
   without loads, starts each new gate where removed gates read the same nets
   (or beside its drivers), puts a buffer on every eight loads of a new net
-  with more than eight, legalizes the new cells with every other cell
-  locked, and routes only the nets whose pins changed,
-  together with the nets that would stop the router (run r21). Antenna
-  repair, fill, extraction and a timing and electrical check follow.
+  with more than eight, moves each new load of a release net to the copy of
+  that net in the same buffer tree whose driver is nearest, gives a buf_2 to
+  the new loads of a release net that gains two or more, sizes each new gate
+  by its loads and span, legalizes the new cells with every other cell
+  locked, and routes only the nets whose pins changed, together with the nets
+  that would stop the router (run r21). Antenna repair, fill, extraction and
+  a timing and electrical check follow.
 * The release's finishing, view and check recipes then run on the ECO's
   database under build/rev2.
 

@@ -720,6 +720,22 @@ def main():
         found.sort(key=lambda o: -shared[o[4]] if o[3] == "gate" else 0)
     single = {point: found[0] for point, found in options.items() if found}
 
+    def fold(cell, condition):
+        """A complex gate that does the work of the endpoint's gate and its
+        condition's gate in one stage, or None. The two-gate patch of
+        core_read_data[8] (nor4 into and2b) missed setup by 0.23 ns at the
+        slow corner in the ninth start; o41a does both."""
+        gate, output, inputs = condition
+        nets = [net for pin, net in inputs]
+        k = len(nets)
+        if base_name(cell) == "and2b" and base_name(gate) == f"nor{k}" and k <= 4:
+            # old & ~(~a & ~b ...) = old & (a | b ...)
+            return PREFIX + f"o{k}1a_1", {f"A{i + 1}": net for i, net in enumerate(nets)}
+        if base_name(cell) == "or2" and base_name(gate) == f"and{k}" and k <= 4:
+            # old | (a & b ...)
+            return PREFIX + f"a{k}1o_1", {f"A{i + 1}": net for i, net in enumerate(nets)}
+        return None
+
     def build(single):
         added = []
         realized = {}
@@ -758,6 +774,22 @@ def main():
             place = point[0] if point[0] != "PORT" else None
             if point in single:
                 cell, old_pin, other_pin, source, other = single[point][:5]
+                folded = fold(cell, other) if source == "gate" else None
+                if folded:
+                    # One complex gate in place of the condition's gate and
+                    # the endpoint's gate.
+                    master, pins = folded
+                    key = (master, routed_points[point], other)
+                    if key not in made:
+                        count["cells"] += 1
+                        name = f"{arguments.prefix}_cell_{count['cells']}"
+                        made[key] = f"{arguments.prefix}_net_{count['cells']}_X"
+                        connections = {"X": made[key], "B1": routed_points[point]}
+                        connections.update(pins)
+                        added.append((name, master, connections, place,
+                                      "patch on " + ", ".join(net for pin, net in pins.items())))
+                    rewired.append((point, routed_points[point], made[key]))
+                    continue
                 if source == "patched":
                     other = realize(other, place)
                 elif source == "gate":
@@ -863,8 +895,9 @@ def main():
         raise SystemExit(f"cone_patch: the patch is not proven at {sorted(unproven)[:5]}")
     total = proven = len(proven_equal)
     report.append(f"search rounds on routed nets: {round_number - 1}; patterns simulated: {len(PATTERNS)}")
-    kinds = Counter(o[3] for o in single.values())
-    report.append(f"patches on routed nets: {kinds['routed']} endpoints with one gate, {kinds['gate']} with two; "
+    kinds = Counter("folded" if o[3] == "gate" and fold(o[0], o[4]) else o[3] for o in single.values())
+    report.append(f"patches on routed nets: {kinds['routed']} endpoints with one gate, "
+                  f"{kinds['folded']} with one complex gate, {kinds['gate']} with two; "
                   f"one gate on a copied net: {kinds['patched']}; cone copies: {len(changed) - len(single)}; "
                   f"proof of the patch by the solver: {proven} of {len(changed)} endpoints")
 
