@@ -721,19 +721,36 @@ def main():
     single = {point: found[0] for point, found in options.items() if found}
 
     def fold(cell, condition):
-        """A complex gate that does the work of the endpoint's gate and its
-        condition's gate in one stage, or None. The two-gate patch of
-        core_read_data[8] (nor4 into and2b) missed setup by 0.23 ns at the
-        slow corner in the ninth start; o41a does both."""
+        """The endpoint's gate and its condition's gate in a faster form, or
+        None: a list of (cell, connections, output), where a connection names
+        a routed net, ("cell", i) for the output of the i-th cell of the list,
+        or "old" for the endpoint's old net; the last cell drives the
+        endpoint.
+
+        old & ~nor(a, b ...) is old & or(a, b ...): the OR beside the inputs
+        and an AND beside the register. The core_read_data[8] patch missed
+        setup by 0.23 ns as nor4 into and2b (ninth start); as one o41a beside
+        the register, its four inputs ran 180 um beside a release net that had
+        1 ps of slew margin and took it over the limit (eleventh start); as
+        or4_4 into and2, the or4 took 1.15 ns to fall at the slow corner
+        (twelfth start). Four inputs therefore take nand2(nor2(a, b),
+        nor2(c, d)), two stages of two transistors in series.
+        old | and(a, b ...) is one a21o, a31o or a41o."""
         gate, output, inputs = condition
         nets = [net for pin, net in inputs]
         k = len(nets)
         if base_name(cell) == "and2b" and base_name(gate) == f"nor{k}" and k <= 4:
-            # old & ~(~a & ~b ...) = old & (a | b ...)
-            return PREFIX + f"o{k}1a_1", {f"A{i + 1}": net for i, net in enumerate(nets)}
+            if k == 4:
+                return [(PREFIX + "nor2_1", {"A": nets[0], "B": nets[1]}, "Y"),
+                        (PREFIX + "nor2_1", {"A": nets[2], "B": nets[3]}, "Y"),
+                        (PREFIX + "nand2_1", {"A": ("cell", 0), "B": ("cell", 1)}, "Y"),
+                        (PREFIX + "and2_1", {"A": ("cell", 2), "B": "old"}, "X")]
+            return [(PREFIX + f"or{k}_1", {"ABCD"[i]: net for i, net in enumerate(nets)}, "X"),
+                    (PREFIX + "and2_1", {"A": ("cell", 0), "B": "old"}, "X")]
         if base_name(cell) == "or2" and base_name(gate) == f"and{k}" and k <= 4:
-            # old | (a & b ...)
-            return PREFIX + f"a{k}1o_1", {f"A{i + 1}": net for i, net in enumerate(nets)}
+            pins = {f"A{i + 1}": net for i, net in enumerate(nets)}
+            pins["B1"] = "old"
+            return [(PREFIX + f"a{k}1o_1", pins, "X")]
         return None
 
     def build(single):
@@ -776,18 +793,26 @@ def main():
                 cell, old_pin, other_pin, source, other = single[point][:5]
                 folded = fold(cell, other) if source == "gate" else None
                 if folded:
-                    # One complex gate in place of the condition's gate and
-                    # the endpoint's gate.
-                    master, pins = folded
-                    key = (master, routed_points[point], other)
+                    key = (repr(folded), routed_points[point])
                     if key not in made:
-                        count["cells"] += 1
-                        name = f"{arguments.prefix}_cell_{count['cells']}"
-                        made[key] = f"{arguments.prefix}_net_{count['cells']}_X"
-                        connections = {"X": made[key], "B1": routed_points[point]}
-                        connections.update(pins)
-                        added.append((name, master, connections, place,
-                                      "patch on " + ", ".join(net for pin, net in pins.items())))
+                        outputs = []
+                        for index, (master, pins, output) in enumerate(folded):
+                            count["cells"] += 1
+                            name = f"{arguments.prefix}_cell_{count['cells']}"
+                            net = f"{arguments.prefix}_net_{count['cells']}_{output}"
+                            connections = {output: net}
+                            for pin, source_net in pins.items():
+                                if source_net == "old":
+                                    connections[pin] = routed_points[point]
+                                elif isinstance(source_net, tuple):
+                                    connections[pin] = outputs[source_net[1]]
+                                else:
+                                    connections[pin] = source_net
+                            inputs_text = ", ".join(n for p, n in connections.items() if p != output)
+                            text = "patch on " if index == len(folded) - 1 else "patch condition from "
+                            added.append((name, master, connections, place, text + inputs_text))
+                            outputs.append(net)
+                        made[key] = outputs[-1]
                     rewired.append((point, routed_points[point], made[key]))
                     continue
                 if source == "patched":
@@ -897,7 +922,7 @@ def main():
     report.append(f"search rounds on routed nets: {round_number - 1}; patterns simulated: {len(PATTERNS)}")
     kinds = Counter("folded" if o[3] == "gate" and fold(o[0], o[4]) else o[3] for o in single.values())
     report.append(f"patches on routed nets: {kinds['routed']} endpoints with one gate, "
-                  f"{kinds['folded']} with one complex gate, {kinds['gate']} with two; "
+                  f"{kinds['folded']} with two rewritten in faster gates, {kinds['gate']} with two; "
                   f"one gate on a copied net: {kinds['patched']}; cone copies: {len(changed) - len(single)}; "
                   f"proof of the patch by the solver: {proven} of {len(changed)} endpoints")
 

@@ -204,6 +204,39 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 puts "ECO: [dict size $sited] new cells start on the sites of removed gates"
 
+# PATCH GATES BESIDE THE OLD DRIVER
+# A gate that reads an endpoint's old net and drives its new one stands
+# where the old net's driver stands, beside the register, so that neither
+# net grows a long wire. In the tenth start the o41a of core_read_data[8]
+# stood 130 um from both at the mean of its inputs: the old driver, a
+# nand2_1, then drove 0.05 pF at 0.85 ns of slew, setup missed by 0.06 ns,
+# and the two new wires pushed a neighbouring release net to 0.76 ns.
+set beside 0
+foreach entry $patch_rewire {
+  lassign $entry inst_name pin old_name new_name
+  set new_net [$block findNet $new_name]
+  set old_net [$block findNet $old_name]
+  if {$new_net eq "NULL" || $old_net eq "NULL"} continue
+  set gate ""
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $added [$iterm getInst]] >= 0} { set gate [$iterm getInst] }
+  }
+  if {$gate eq ""} continue
+  set reads_old 0
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $old_net} { set reads_old 1 }
+  }
+  set driver ""
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {!$reads_old || $driver eq ""} continue
+  $gate setLocation {*}[$driver getLocation]
+  dict set sited $gate 1
+  incr beside
+}
+puts "ECO: $beside patch gates start beside the old driver of their endpoint"
+
 # BUFFERS ON THE NEW NETS
 # The copied gates come without the synthesized buffers, and one of them
 # drives the enables of 52 ring registers: r22's fourth start left 9.35 ns of
@@ -312,11 +345,16 @@ foreach inst $added {
 puts "ECO: $moved_loads new loads moved to a nearer copy of their release net"
 
 # TAPS ON RELEASE NETS
-# A release net that gains two or more new loads gives them a buf_2 of
-# their own beside them, so that its driver sees one more load and no new
-# wire across the block: in the ninth start three new loads on the ring
-# node's place9579 took its slew to 1.06 ns at placement.
-set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+# A release net whose new loads stand 100 um or more from its driver gives
+# them a buf_4 beside that driver, which drives the long wire in its place:
+# with the core_read_data[8] patch beside its register, a nand2_1 of the
+# release drove 190 um to it at 0.75 ns of slew. A release net that gains
+# two or more nearer loads gives them a buf_2 beside them, so that its
+# driver sees one more load: three new loads on the ring node's place9579
+# took its slew to 1.06 ns in the ninth start's placement.
+set near_tap [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set far_tap [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set taps 0
 set new_loads {}
 foreach inst $added {
@@ -327,24 +365,35 @@ foreach inst $added {
   }
 }
 dict for {name iterms} $new_loads {
-  if {[llength $iterms] < 2} continue
   set net [$block findNet $name]
-  if {[$net getSigType] ne "SIGNAL"} continue
-  incr taps
-  set tap [odb::dbInst_create $block $tap_master eco_rev2_tap_$taps]
-  set tapped [odb::dbNet_create $block eco_rev2_tap_${taps}_X]
+  set driver [net_driver $net]
+  if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} continue
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] x y
     incr sum_x $x
     incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  lassign [[$driver getInst] getLocation] dx dy
+  set far [expr {abs($dx - $x) + abs($dy - $y) >= 100 * $dbu}]
+  if {!$far && [llength $iterms] < 2} continue
+  incr taps
+  set tap [odb::dbInst_create $block [expr {$far ? $far_tap : $near_tap}] eco_rev2_tap_$taps]
+  set tapped [odb::dbNet_create $block eco_rev2_tap_${taps}_X]
+  foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $tapped
   }
   [$tap findITerm A] connect $net
   [$tap findITerm X] connect $tapped
-  $tap setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  if {$far} {
+    $tap setLocation $dx $dy
+  } else {
+    $tap setLocation $x $y
+  }
   $tap setPlacementStatus PLACED
   lappend added $tap
   dict set touched $name 1
@@ -358,7 +407,9 @@ puts "ECO: $taps release nets give their new loads a buffer"
 # nor3_1 gates that drove several loads across the ring node left 1.07 to
 # 1.21 ns of slew (limit 0.75). Each new gate takes the size that its output
 # needs by the number of loads and the half perimeter of their pins, taken
-# where the cells start: _2 from 3 loads or 60 um, _4 from 6 loads or 150 um.
+# where the cells start: _2 from 3 loads or 40 um, _4 from 5 loads or 100 um
+# (a nor2_2 with three loads over 130 um reached 0.75 ns in the eleventh
+# start).
 proc net_span {net} {
   set xs {}
   set ys {}
@@ -385,9 +436,9 @@ foreach inst $added {
     set net [$output getNet]
     set loads [llength [signal_loads $net]]
     set span [net_span $net]
-    if {$loads >= 6 || $span >= 150 || ($stacked && $span >= 60)} {
+    if {$loads >= 5 || $span >= 100 || ($stacked && $span >= 40)} {
       set size 4
-    } elseif {($loads >= 3 || $span >= 60) && $size < 2} {
+    } elseif {($loads >= 3 || $span >= 40) && $size < 2} {
       set size 2
     }
   }

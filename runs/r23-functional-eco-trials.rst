@@ -31,7 +31,11 @@ notch_lower[356], [357], [368] and [369]). For seven of the 72 the SAT solver
 of the counterexample step found no input on which the routed and patched
 cones differ, so equiv_simple had only failed to prove them. They are patched
 all the same, which costs cells but not correctness; which seven they are was
-read from the solver log by position and not confirmed. A first version copied
+read from the solver log by position and not confirmed. (Corrected in the
+ninth start below: the solver then ignored undefined values on the released
+side, and one of the seven, read-data bit 9, does differ; the other six are
+proved equal once every input is defined and undefined values are
+modelled.) A first version copied
 1,228 cells, because it compared only structure; the equivalence step cut
 that to 189. A search for a single gate on the old endpoint net found a
 proved patch for one endpoint only. No single routed net decodes a read of
@@ -101,6 +105,40 @@ went::
 
 nine passes in about 13 minutes at seven threads, against 1,320 left after
 ten passes before.
+
+Patches on routed nets
+----------------------
+
+After r22's eighth start failed its extraction at -2.475 ns (runs/r22), its
+paths were read: the worst ran through the copied read multiplexer of
+read-data bits 8 and 9, chains of up to fifteen nand2_1 gates placed over
+the register file, with single wires of up to 0.08 pF. The copy also hung
+new loads on release buffers far from the copied gates (place9634 with 0.23
+pF, 1.77 ns of slew). At commits 95a337d to the twelfth start the cone
+comparison changed as follows, each step run on r22's netlists:
+
+* The solver's miter no longer ignores undefined values of the released
+  side, and the solver runs with every input defined and undefined values
+  modelled. With the old settings it called read-data bit 9 equal, which a
+  simulation of both netlists on 4,096 random values contradicts (one
+  differing value) and which the new settings refute. The new settings prove
+  gain[58], gain[63] and notch_lower[356], [357], [368] and [369] equal, so
+  66 endpoints take a patch instead of 72.
+* A search for two-gate patches: the endpoint's gate (and2b, and2, or2,
+  or2b, xor2 or xnor2 on its old net) fed by one AND gate of two to four
+  literals of the endpoint's routed cone. Each solver counterexample is also
+  simulated with every leaf flipped at rates of 1/16 and 1/6 (97 values per
+  counterexample, in a simulation 16,384 values wide), so that the rare
+  condition of an INFO read is met on many values. With random values and
+  one flip rate, every candidate that the search found was refuted.
+* Every candidate is proved by the solver over its whole cone; a refuted
+  one gives its counterexample to the next round of the search (three
+  rounds were needed). The search also had to skip XOR gates wrongly: a
+  test for "or2" in the cell name had matched xor2.
+* Found: read-data bit 8 as old & ~nor4(_1032_, _2355_, _2358_, net7433)
+  and bit 9 as old | and4b(...). Together with the ring node's copies the
+  patch fell from 189 to 34 cells, all 66 endpoints proved by the solver,
+  in under three minutes.
 
 Not checked
 -----------
