@@ -1,18 +1,18 @@
 #!/usr/bin/env python3
 """Writes the except list of the ECO's [frozen] table from the cells that the
-ECO removed (build/rev2/eco/removed.txt) and the fill that gave way to new
-cells (build/rev2/eco/fill_removed.txt), each with its reason."""
+ECO removed (build/rev2/eco/removed.txt), each with its reason. Fill that
+gave way to new cells is not listed: signoff's placement item does not count
+fill, and lists each except name that matches no change."""
 
 import re
 import sys
 
-config_path, removed_path, fill_path = sys.argv[1:4]
+config_path, removed_path = sys.argv[1:3]
 
 entries = []
-for path in (removed_path, fill_path):
-    for line in open(path):
-        name, reason = line.rstrip("\n").split("\t")
-        entries.append((name, reason))
+for line in open(removed_path):
+    name, reason = line.rstrip("\n").split("\t")
+    entries.append((name, reason))
 if not entries:
     raise SystemExit("frozen_except: no removed cells listed")
 

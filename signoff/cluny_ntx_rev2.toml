@@ -15,13 +15,75 @@ gds = "build/rev2/final/final.gds"
 start = "build/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "revision 0x02 changes two constants; the layout of release 1.0 stays as it is apart from the changed cones"
-except = []
+except = [
+  "u_ring/_835_",  # drives u_ring/_058_, which has no load left
+  "u_ring/_664_",  # drives u_ring/decoded_header\[4\], which has no load left
+  "u_ring/_662_",  # drives u_ring/decoded_header\[5\], which has no load left
+  "u_ring/_659_",  # drives u_ring/decoded_header\[6\], which has no load left
+  "u_ring/place8532",  # drives u_ring/net8532, which has no load left
+  "place8546",  # drives net8546, which has no load left
+  "place8545",  # drives net8545, which has no load left
+  "place8547",  # drives net8547, which has no load left
+  "u_ring/_829_",  # drives u_ring/_057_, which has no load left
+  "u_ring/_849_",  # drives u_ring/_063_, which has no load left
+  "u_ring/_845_",  # drives u_ring/_062_, which has no load left
+  "u_ring/_853_",  # drives u_ring/_065_, which has no load left
+  "u_ring/_851_",  # drives u_ring/_064_, which has no load left
+  "u_ring/_841_",  # drives u_ring/_060_, which has no load left
+  "u_ring/_843_",  # drives u_ring/_061_, which has no load left
+  "u_ring/_830_",  # drives u_ring/_405_, which has no load left
+  "u_ring/_834_",  # drives u_ring/_409_, which has no load left
+  "u_ring/_657_",  # drives u_ring/_290_, which has no load left
+  "u_ring/_796_",  # drives u_ring/_056_, which has no load left
+  "u_ring/_827_",  # drives u_ring/_403_, which has no load left
+  "u_ring/_848_",  # drives u_ring/_418_, which has no load left
+  "u_ring/_839_",  # drives u_ring/_412_, which has no load left
+  "u_ring/_832_",  # drives u_ring/_407_, which has no load left
+  "place8544",  # drives net8544, which has no load left
+  "u_ring/place8894",  # drives u_ring/net8894, which has no load left
+  "u_ring/_462_",  # drives net310, which has no load left
+  "u_ring/_655_",  # drives u_ring/_288_, which has no load left
+  "u_ring/_451_",  # drives u_ring/_115_, which has no load left
+  "u_ring/_654_",  # drives u_ring/_287_, which has no load left
+  "u_ring/_450_",  # drives u_ring/_114_, which has no load left
+  "u_ring/_653_",  # drives u_ring/_286_, which has no load left
+  "u_ring/_449_",  # drives u_ring/_113_, which has no load left
+  "u_ring/_649_",  # drives u_ring/_282_, which has no load left
+  "u_ring/_652_",  # drives u_ring/_285_, which has no load left
+  "u_ring/_448_",  # drives u_ring/_112_, which has no load left
+  "u_ring/_651_",  # drives u_ring/_284_, which has no load left
+]
 
 # ECO TARGETS
-# From the cone comparison in build/rev2/compare/cones.txt.
+# From the cone comparison (build/rev2/compare/cones.txt) and the ECO stage
+# (build/rev2/eco/eco.log), run r22's thirteenth start at a88eb6e.
+# No cell of release 1.0 moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The cone comparison's patch is 36 gates. The allowance of 24 is for the
+# ECO's own buffers: one buf_4 for every eight loads of a new net with more
+# than eight (7), and one buf_2 or buf_4 for each release net that gains two
+# or more new loads or new loads 100 um from its driver (12). Antenna diodes
+# and fill are not counted in this figure.
+[[goal]]
+figure = "cells_added"
+max = 60
+
+# The 36 gates that lose every load to the patch, each listed under
+# [frozen] except, and an allowance of 4 for antenna diodes on their nets.
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+# The ECO destroys the wires of 99 nets: those whose pins changed, and those
+# that end on a pin at a window edge of the router's first pass (runs r21).
+# The allowance of 200 is for nets that the detailed router rips up beside
+# them and for the antenna round; the thirteenth start rerouted 229 in all.
+[[goal]]
+figure = "nets_rerouted"
+max = 300
 
 # MEMORIES
 [[macro]]
