@@ -646,7 +646,10 @@ Its sign-off is signoff/cluny_ntx_rev2.toml. It holds the same locked limits,
 freezes the ports, pins, pin order, outline, clock tree and placement of
 release 1.0, and sets the ECO's own targets, starting with no cell moved.
 eco/frozen_except.py writes the list of removed cells into it, each with its
-reason, from the lists that the ECO stage writes (build/rev2/eco/removed.txt
-and fill_removed.txt). The limits on cells added, cells removed and nets
-rerouted follow from the counts of a finished ECO; the README says which of
-these are set.
+reason, from the list that the ECO stage writes (build/rev2/eco/removed.txt);
+fill that gives way is not listed, since the placement item does not count
+fill. Its targets: no cell moved; at most 60 cells added (the patch's 36
+gates and an allowance of 24 for the ECO's buffers); at most 40 removed (the
+36 gates that lose their loads and 4 for diodes on their nets); at most 300
+nets rerouted (the 99 whose wires the ECO destroys and 200 for the router's
+rip-up beside them and the antenna round).

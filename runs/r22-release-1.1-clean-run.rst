@@ -36,6 +36,20 @@ r17's build folder, failed every run on both netlists, from every start::
 A request to node 10 passes the 1.0 netlist unanswered. Each run stops at
 that first miss, so the INFO check, which would read 0x01, was not reached.
 
+A second scratch configuration took the patched bench with its node put
+back to 9, so that only the INFO expectations (0x02) differ from release
+1.0's bench, and ran ``signoff run ... --only gatesim`` on r17's netlists
+in the next session. The runs that read INFO failed on both netlists, and
+the other fourteen passed::
+
+  FAIL  gatesim      14 of 18 items passed, 162 s
+  synth/test=ring: BENCH FAIL 78577.2 ns: INFO reads 00000102
+  synth/test=resets,seed=4: BENCH FAIL 4085180.6 ns: INFO after test mode: register 0006 reads 00000102
+  final/test=ring: BENCH FAIL 78577.2 ns: INFO reads 00000102
+  final/test=resets,seed=4: BENCH FAIL 4085180.6 ns: INFO after test mode: register 0006 reads 00000102
+
+Release 1.0 reads INFO as 0x0102 (revision 0x01, two MAC units).
+
 The ECO
 -------
 
@@ -121,7 +135,65 @@ extraction failed again (02:05)::
   Error: extract.tcl, 53 ECO stage leaves violations: slow max slack -2.475 ns,
     236 electrical violations in build/rev2/eco/extracted/electrical.rpt
 
-Its paths were not read before the session ended. Release 1.1 therefore has
-no routed database that passed the stage's own check, no views and no
-sign-off.
+Its paths were read in the next session: the copied read multiplexer of
+read-data bits 8 and 9 (144 of the 189 gates, chains of up to fifteen
+nand2_1 gates over the register file) carried the worst paths, and release
+buffers far from it drove its new loads. The cone comparison then learned
+to patch on routed nets (runs/r23, "Patches on routed nets"), and the stage
+ran five more times in the clone, each ``make rev2-checks THREADS=12`` after
+``make rev2-patch``, the earlier results moved aside:
+
+========  ========  =============================  ============================
+start     commit    change                         stage's extraction check
+========  ========  =============================  ============================
+ninth     c87c225   34-cell patch (bit 8: nor4 +   -0.230 ns setup at ss
+                    and2b), nearest copy of a      (nor4_4 0.69 ns, and2b_2
+                    release net, taps, sizes       0.80 ns); 0 electrical
+tenth     910a690   bit 8 as one o41a              -0.060 ns; the o41a at the
+                                                   mean of its inputs, its old
+                                                   driver at 0.85 ns slew
+eleventh  a88eb6e*  patch gates beside their old   -0.061 ns through a tap;
+                    driver, buf_4 taps on far      a release net 0.7489 ns in
+                    inputs                         1.0 went to 0.758 ns
+twelfth   a88eb6e*  or4_4 beside the inputs,       -0.122 ns: the or4 fell in
+                    and2 beside the register       1.15 ns; 0 electrical
+13th      a88eb6e   nand2(nor2, nor2) beside the   passed: +0.116 ns setup
+                    inputs, and2 beside the        at ss, +0.021 ns hold at
+                    register                       ff, no electrical miss
+========  ========  =============================  ============================
+
+(*) the eleventh and twelfth starts ran with the working copies of the
+scripts that a88eb6e then committed with the thirteenth start's change.
+
+The thirteenth start (04:39; routed database 04:45, stage done 04:51) added 36 patch gates, 7 buffers on new
+nets and 12 taps on release nets, removed 36 gates, moved 4 new loads to a
+nearer copy of their release net, and destroyed the wires of 99 nets. The
+router went 297, 164, 140 and then 0 violations; the finishing session put
+one antenna diode and routed it clean, and 91 of the release's 381,009 fill
+cells gave way. The stage's check::
+
+  extracted, slow max: worst slack 0.116 ns, tns 0.000 ns
+  extracted, slow min: worst slack 0.208 ns, tns 0.000 ns
+  extracted, fast max: worst slack 2.993 ns, tns 0.000 ns
+  extracted, fast min: worst slack 0.021 ns, tns 0.000 ns
+
+Release 1.1's views and the project's checks then passed on the ECO's
+final database (final database 04:53, views 04:59, checks done 05:06)::
+
+  PASS utilization 45.4%
+  SCAN CHECK PASS: 8 chains, 7391 flops, .../r22_build/rev2/final/final.v
+  FOUR STATE CHECK PASS
+  CLOCK SLEW CHECK PASS
+  CLOCK SKEW CHECK PASS
+  VIEWS CHECK PASS: LEF abstract and timing models in build/rev2/views
+  PIN ORDER CHECK PASS: 273 pins (N 132, E 51, S 58, W 32) as placed and as planned
+  release 1.1 LEF and pin order equal release 1.0's
+
+A probe of the [frozen] check alone (``signoff run ... --only frozen`` to a
+scratch folder, with the except list of removed and filled cells) counted
+55 cells added, 36 removed, 0 resized, 0 moved and 229 nets rerouted, and
+failed only on 91 except names that matched no change: the fill that gave
+way, which the placement item does not count. eco/frozen_except.py now
+lists the 36 removed gates alone, and the goals of
+signoff/cluny_ntx_rev2.toml were set from these counts (commit 9659bc3).
 

@@ -136,9 +136,16 @@ comparison changed as follows, each step run on r22's netlists:
   rounds were needed). The search also had to skip XOR gates wrongly: a
   test for "or2" in the cell name had matched xor2.
 * Found: read-data bit 8 as old & ~nor4(_1032_, _2355_, _2358_, net7433)
-  and bit 9 as old | and4b(...). Together with the ring node's copies the
+  and bit 9 as old | and4b(_1031_, _2160_, net7518, net9384), with the
+  first input of and4b inverted. Together with the ring node's copies the
   patch fell from 189 to 34 cells, all 66 endpoints proved by the solver,
   in under three minutes.
+* Bit 8's two gates are then written in faster cells, which the solver
+  proves again: old & ~nor4(a, b, c, d) is old & (a | b | c | d), made as
+  nand2(nor2(a, b), nor2(c, d)) beside the inputs and and2 beside the
+  register (36 cells in all). As nor4_4 into and2b_2 it missed setup by
+  0.23 ns, as one o41a by 0.06 ns, and as or4_4 into and2 by 0.122 ns (the
+  or4 fell in 1.15 ns at ss); r22 records those starts.
 
 Not checked
 -----------

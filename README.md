@@ -135,38 +135,66 @@ they are: eco/ holds the patches to a copy of the sources, the cone
 comparison and the ECO script, and signoff/cluny_ntx_rev2.toml its sign-off
 (doc/spec.rst, Revision 0x02).
 
-Release 1.1 is **not signed off yet**. What stands (runs r20 to r23):
+Release 1.1 is **signed off**. `make rev2-signoff THREADS=12
+SIGNOFF_ARGS=--record` at commit 9659bc3, in the clean clone of run r22 where
+release 1.0's `make signoff` had just passed, ended SIGNOFF PASS with 30
+checks passed, none failed or pending (not applicable: lock, rebuilt, levels,
+record). Its figures are the rows cluny_ntx_rev2 of runs/signoff.csv
+(runs/r22-release-1.1-clean-run.rst). The release run of
+signoff/cluny_ntx_rev2.toml is recorded in the same file.
 
-* The patched copy's lock, design and bench pass in CI (.ci/run at e4b6bd6,
-  1,299 s, r24). The patched bench fails on release 1.0's synthesized
-  and final netlists in every run (r22, scratch configuration at 07d2e7a), at the first request to node 10 ("answered
-  header a101 left as a101"), which is the change it must see.
-* The cone comparison (eco/cone_patch.py) finds 72 of 14,133 endpoints
-  changed and writes a patch of 189 cells, which is proved equal to the
-  patched synthesized netlist at all 72 before any layout edit (r22 at
-  e4b6bd6). The ECO removes the cells that lose their loads: 151 at
-  e4b6bd6, 146 at 70f3274 (r22).
-* DRT-1231, which stopped every earlier ECO reroute, is explained (r21, on
-  r17's databases) and avoided since d2d859f (runs/r21-drt-1231-cause.rst).
-* Release 1.0's `make signoff` in the clean clone of r22 (07d2e7a) ended
-  SIGNOFF PASS with figures equal to r17's.
+| figure | release 1.0 (r22's rebuild at 07d2e7a, equal to r17) | release 1.1 (r22, 9659bc3) |
+|---|---|---|
+| INFO[15:8], ring node | 0x01, node 9 | 0x02, node 10 |
+| setup at ss | +0.115 ns | +0.114 ns |
+| hold at ff | +0.023 ns | +0.022 ns |
+| power at tt, workload | 110.85 mW | 110.85 mW |
+| IR drop, VDD | 0.35% (6.3 mV) | 0.35% (6.3 mV) |
+| synthesized cells | 59,735 | 59,734 |
+| placed cells (fill left out) | 71,658 | 71,678 |
+| cell area | 596,267 um2 | 596,426 um2 |
+| wire length | 2,912,489 um | 2,914,516 um |
+| port skew at ss, clk_core / clk_ring | 0.172 / 0.187 ns | 0.169 / 0.188 ns |
+| clock slew at tt | 87.3 ps | 87.3 ps |
+| DRC, LVS, antenna | 0, passed, 0 | 0, passed, 0 |
+| cells added / removed / moved | - | 55 / 36 / 0 (targets 60 / 40 / 0) |
+| nets rerouted | - | 229 (target 300) |
+| LEF and pin order | - | equal to 1.0's (cmp) |
+| gate simulation, patched bench | - | 18 of 18 runs pass on the synthesized and final netlists |
 
-Open: the ECO stage has not yet produced a routed database that passes its
-own extraction check, so release 1.1 has no views, no LEF and pin-order
-comparison with 1.0, no own checks and no sign-off of
-signoff/cluny_ntx_rev2.toml. In r22 the copied gates at their registers
-left the router at 1,320 violations after ten passes; started on the
-removed gates' sites they route to 0 in nine. repair_antennas crashes on
-the ECO's database, so the ECO places its own diodes. The last complete
-start (b33dcc1) failed its extraction at -3.087 ns setup and 248 slew
-violations, because the patch hung new loads on the unbuffered roots of the
-release's high-fanout nets; the patch now uses their buffered copies
-(70f3274); that start routed clean too but failed its extraction at
--2.475 ns and 236 slew violations, whose paths are not yet read
-(runs/r22-release-1.1-clean-run.rst, runs/r23-functional-eco-trials.rst).
-The [frozen] table of signoff/cluny_ntx_rev2.toml still has an empty except
-list and only the cells_moved goal, since the removed cells and the counts
-come from a finished ECO (eco/frozen_except.py writes the list).
+The patched bench fails on release 1.0's netlists: a request to node 10
+goes unanswered, and with the node put back to 9 the bench reads INFO as
+0x0102 (scratch configurations, r22).
+
+How the patch was made (runs/r23-functional-eco-trials.rst, "Patches on
+routed nets"):
+
+* The cone comparison (eco/cone_patch.py) compares 14,133 endpoints of the
+  released and patched synthesized netlists; 286 changed in structure, 72
+  are not proved equal by Yosys's equiv_simple, and of those Yosys's SAT
+  solver proves 6 equal over their whole cones, so 66 change.
+* Read-data bits 8 and 9 change only when INFO is read. Each takes a patch
+  on routed nets found by simulation and proved by the solver: bit 8 as
+  old AND (a OR b OR c OR d) of four routed nets, built as nand2(nor2,
+  nor2) into and2, and bit 9 as old OR and4b(...) of four others. The ring
+  node's 64 changed endpoints (its address compare for node 10) take a copy
+  of their new cones, 30 gates. The patch is 36 gates, all 66 endpoints
+  proved equal to the patched synthesized netlist by the solver before any
+  layout edit. An earlier patch copied the whole read multiplexer (144 of
+  its 189 gates) and missed setup by 2.5 ns (r22's eighth start).
+* The ECO stage (eco/functional_eco.tcl, eco/eco_finish.tcl) works on 1.0's
+  final database with every release cell locked. It removes the 36 gates
+  left without loads, puts each patch gate that reads an endpoint's old net
+  beside that net's driver, moves new loads to the nearest copy of their
+  release net, buffers new nets with more than eight loads (7 buf_4) and
+  release nets that gain two or more loads or loads 100 um away (12 taps),
+  sizes new gates by load and span, legalizes, and reroutes the 99 nets
+  whose pins changed or that end on a pin at a window edge of the router's
+  first pass (the DRT-1231 cause, runs/r21-drt-1231-cause.rst). It then
+  places its own antenna diodes (repair_antennas crashes with signal 11 on
+  this database), refills and checks its own extraction.
+* Release 1.0's `make signoff` in r22's clone (07d2e7a) ended SIGNOFF PASS
+  with figures equal to r17's; the rev2 stages then ran in the same clone.
 
 ## Layout of the repository
 
