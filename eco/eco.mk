@@ -8,7 +8,7 @@ REV2_SYNTH = $(REV2)/synth/results/sky130hd/cluny_ntx/base
 REV2_SIGNOFF_CONFIG := signoff/cluny_ntx_rev2.toml
 SKY130_TT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: rev2-src rev2-synth rev2-patch rev2-eco rev2-views rev2-checks rev2-signoff signoff-ci-rev2
+.PHONY: rev2-src rev2-synth rev2-patch rev2-eco rev2-views rev2-checks rev2-signoff signoff-ci-rev2 rev2-picture
 
 # PATCHED SOURCES
 rev2-src: $(REV2)/design.json
@@ -81,3 +81,10 @@ rev2-signoff: rev2-checks
 # CI: THE PATCHED COPY'S LOCK, DESIGN AND BENCH
 signoff-ci-rev2: $(REV2)/design.json
 	signoff run $(REV2_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_rev2
+
+# PICTURE
+# doc/eco_rev2.png: the cells that the ECO added and removed, over the die.
+rev2-picture: $(REV2)/final/final.odb $(BUILD)/final/final.odb eco/eco_picture.tcl eco/eco_picture.py
+	DATABASE=$(BUILD)/final/final.odb BOXES=$(REV2)/release_boxes.txt $(OPENROAD) eco/eco_picture.tcl
+	DATABASE=$(REV2)/final/final.odb BOXES=$(REV2)/eco_boxes.txt $(OPENROAD) eco/eco_picture.tcl
+	$(PYTHON_EXE) eco/eco_picture.py $(REV2)/release_boxes.txt $(REV2)/eco_boxes.txt doc/eco_rev2.png

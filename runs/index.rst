@@ -96,6 +96,17 @@ r23     e4b6bd6     2          ECO route       -         -         -         0  
                                                                                                     converging slowly
 r24     e4b6bd6     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,299 s
+r22     a88eb6e     2          ECO             +0.116    0.000     +0.021    0         0           revision 0x02, 13th start:
+                                                                                                    extraction check passed; 36-gate
+                                                                                                    patch, 55 added, 36 removed
+r22     9659bc3     2          sign-off        +0.114    0.000     +0.022    0         0 (deck)    release 1.1: SIGNOFF PASS,
+                                                                                                    30 checks
+r22     faa2700     2          release         +0.114    0.000     +0.022    0         0 (deck)    --release of cluny_ntx_rev2 on
+                                                                                                    r22's results: SIGNOFF PASS,
+                                                                                                    32 checks; release 1.1
+r25     9659bc3     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 1,658 s
+                                                                                                    beside other runs
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,

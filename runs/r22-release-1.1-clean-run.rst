@@ -197,3 +197,87 @@ way, which the placement item does not count. eco/frozen_except.py now
 lists the 36 removed gates alone, and the goals of
 signoff/cluny_ntx_rev2.toml were set from these counts (commit 9659bc3).
 
+
+Release 1.1's sign-off
+----------------------
+
+At 9659bc3 (the except list of the 36 removed gates and the ECO's targets)
+the clone was brought up to date, with the modification times of the two
+ECO scripts set back to those of the identical files that the thirteenth
+start had run, so that make rebuilt nothing; ``make -n`` showed only the
+own checks and the sign-off. ``make rev2-signoff THREADS=12
+SIGNOFF_ARGS=--record`` then ran from 05:08 to 06:08: the views were up to
+date, the project's checks passed again, and the sign-off ended::
+
+  PASS  gatesim      18 of 18 items passed, 375 s
+  PASS  frozen       7 of 7 items passed, 489 s
+  PASS  lvs          10 of 10 items passed, 1431 s
+  PASS  drc          3 of 3 items passed, 2519 s
+  PASS  goals        12 of 12 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 658 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS cluny_ntx_rev2: 30 passed; not applicable: lock, rebuilt, levels, record
+
+The patched bench passes on the ECO's synthesized and final netlists in all
+18 gate-level runs (nine tests from four starts each). equiv proved all
+7,391 registers' next states, 121 outputs and 513 macro inputs of the final
+netlist equal to the resynthesized patched netlist; rtl compared it with the
+patched RTL as for release 1.0 (23 of 22,786 compare points on random
+cycles, 0 differences). The lock check was not applicable in the clone.
+
+Release 1.0 against release 1.1
+-------------------------------
+
+Release 1.0's figures are those of this clone's rebuild at 07d2e7a (equal to
+r17's); release 1.1's are this sign-off's.
+
+=================================  ===================  ===================
+figure                             release 1.0          release 1.1
+=================================  ===================  ===================
+setup, ss (func and shift)         +0.115 ns            +0.114 ns
+hold, ff                           +0.023 ns            +0.022 ns
+power, tt, workload                110.85 mW            110.85 mW
+IR drop, VDD / VSS                 0.351% / 0.323%      0.351% / 0.323%
+synthesized cells                  59,735               59,734
+placed cells, fill left out        71,658               71,678
+cell area                          596,267 um2          596,426 um2
+wire length                        2,912,489 um         2,914,516 um
+port skew, ss, clk_core            0.172 ns             0.169 ns
+cells added (target)               -                    55 (at most 60)
+cells removed (target)             -                    36 (at most 40)
+cells moved (target)               -                    0 (0)
+nets rerouted (target)             -                    229 (at most 300)
+LEF, pin order                     -                    equal to 1.0's
+=================================  ===================  ===================
+
+The release run
+---------------
+
+``signoff run signoff/cluny_ntx_rev2.toml --release --out`` to a folder of
+its own, from the project's checkout at faa2700 with build/ a link to this
+clone's build folder, ran from 06:11 to 07:00 and ended::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 2450 s
+  PASS  goals        12 of 12 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 510 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS cluny_ntx_rev2: 32 passed; not applicable: rebuilt, levels
+
+Its report marks the run as a release. Lock compared the locked limits, and
+record compared the run's figures with the rows cluny_ntx_rev2 of
+runs/signoff.csv (written by the sign-off above, commit 8d1fad3). faa2700
+differs from 9659bc3 only in runs/signoff.csv, documents and run records.
+
+Not done
+--------
+
+* The issue asks for one make command from an empty build folder for
+  release 1.0's flow, the ECO and both sign-offs. This clone ran it as
+  ``make signoff`` (release 1.0, from empty) and then the rev2 targets, and
+  the ECO scripts changed between the thirteen starts of its stage; the
+  final rev2 stages ran from ``make rev2-patch`` on, on the synthesis of the
+  patched copy made at e4b6bd6, whose inputs did not change since. A single
+  ``make signoff-all THREADS=10 SIGNOFF_ARGS=--record`` from an empty build
+  folder was started in a fresh clone at faa2700 at 06:18 and had not ended
+  when this record was written.

@@ -140,8 +140,13 @@ SIGNOFF_ARGS=--record` at commit 9659bc3, in the clean clone of run r22 where
 release 1.0's `make signoff` had just passed, ended SIGNOFF PASS with 30
 checks passed, none failed or pending (not applicable: lock, rebuilt, levels,
 record). Its figures are the rows cluny_ntx_rev2 of runs/signoff.csv
-(runs/r22-release-1.1-clean-run.rst). The release run of
-signoff/cluny_ntx_rev2.toml is recorded in the same file.
+(runs/r22-release-1.1-clean-run.rst). The release run, `signoff run
+signoff/cluny_ntx_rev2.toml --release` on r22's results from the project's
+checkout at commit faa2700, ended SIGNOFF PASS with 32 checks passed, the
+lock and the recorded figures among them, and nothing open. Release 1.0's
+flow and the ECO ran in that clone as `make signoff` and then the rev2
+targets, not as one `make signoff-all` from an empty folder (r22, "Not
+done").
 
 | figure | release 1.0 (r22's rebuild at 07d2e7a, equal to r17) | release 1.1 (r22, 9659bc3) |
 |---|---|---|
@@ -165,6 +170,19 @@ signoff/cluny_ntx_rev2.toml is recorded in the same file.
 The patched bench fails on release 1.0's netlists: a request to node 10
 goes unanswered, and with the node put back to 9 the bench reads INFO as
 0x0102 (scratch configurations, r22).
+
+![cells the ECO added and removed](doc/eco_rev2.png)
+
+The cells that the ECO added (red, 55 cells and one antenna diode) and
+removed (blue, mostly under the red), each drawn as a 16 um square over the
+die and its macros, from r22's databases by the commands of `make
+rev2-picture` (eco/eco_picture.tcl and eco/eco_picture.py, which write
+doc/eco_rev2.png). The patch stays in the register file and ring node west
+of the centre.
+
+CI: .ci/run passed on a clean clone of 9659bc3 with an empty HOME in
+1,658 s, beside the sign-off runs (r25 in runs/index.rst); alone it took
+1,299 s at e4b6bd6 (r24).
 
 How the patch was made (runs/r23-functional-eco-trials.rst, "Patches on
 routed nets"):
@@ -245,6 +263,7 @@ the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 | `make rev2-src`, `make rev2-synth`, `make rev2-patch` | revision 0x02: the patched copy of the sources, its synthesis, and the cone comparison that writes the patch |
 | `make rev2-eco`, `make rev2-views`, `make rev2-checks` | the functional ECO on release 1.0's final database, release 1.1's views under build/rev2/views, and the project's own checks on them |
 | `make rev2-signoff` | all of the above, then signoff on signoff/cluny_ntx_rev2.toml |
+| `make rev2-picture` | doc/eco_rev2.png, the cells that the ECO added and removed |
 | `make signoff-all` | `make signoff`, then `make rev2-signoff` |
 
 build/ should be a link to a folder outside the checkout.
