@@ -279,5 +279,7 @@ Not done
   final rev2 stages ran from ``make rev2-patch`` on, on the synthesis of the
   patched copy made at e4b6bd6, whose inputs did not change since. A single
   ``make signoff-all THREADS=10 SIGNOFF_ARGS=--record`` from an empty build
-  folder was started in a fresh clone at faa2700 at 06:18 and had not ended
-  when this record was written.
+  folder was started in a fresh clone at faa2700 at 06:18; it reached
+  detailed routing of release 1.0 by 07:09 and was stopped there, since it
+  would have needed about three more hours (release 1.0's sign-off and
+  every rev2 stage), beyond the time left for this record to land.
