@@ -17,7 +17,8 @@ doc/floorplan.png.
 
 ## Targets and results
 
-The block is **signed off** and released as 1.0. Run r17 is `make signoff`
+The block is **signed off** and released as 1.0, and revision 0x02 as 1.1
+(section Revision 0x02 below). Run r17 is `make signoff`
 in a fresh clone at commit 70e6622 with build/ a link to an empty folder, and
 it ended SIGNOFF PASS with 29 checks passed and none failed or pending. The
 release run, `signoff run signoff/cluny_ntx.toml --release` on r17's results
