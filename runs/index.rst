@@ -107,6 +107,8 @@ r22     faa2700     2          release         +0.114    0.000     +0.022    0  
 r25     9659bc3     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,658 s
                                                                                                     beside other runs
+r26     76b7927     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 1,466 s
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,

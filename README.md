@@ -182,8 +182,9 @@ doc/eco_rev2.png). The patch stays in the register file and ring node west
 of the centre.
 
 CI: .ci/run passed on a clean clone of 9659bc3 with an empty HOME in
-1,658 s, beside the sign-off runs (r25 in runs/index.rst); alone it took
-1,299 s at e4b6bd6 (r24).
+1,658 s, beside the sign-off runs (r25 in runs/index.rst), and on 76b7927
+in 1,466 s with nothing else running (r26); at e4b6bd6 it took 1,299 s
+(r24).
 
 How the patch was made (runs/r23-functional-eco-trials.rst, "Patches on
 routed nets"):
