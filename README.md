@@ -187,7 +187,8 @@ in 1,466 s with nothing else running (r26); at e4b6bd6 it took 1,299 s
 (r24).
 
 How the patch was made (runs/r23-functional-eco-trials.rst, "Patches on
-routed nets"):
+routed nets"; every count below is from r22's thirteenth ECO start at
+a88eb6e unless it names another run):
 
 * The cone comparison (eco/cone_patch.py) compares 14,133 endpoints of the
   released and patched synthesized netlists; 286 changed in structure, 72
@@ -201,7 +202,7 @@ routed nets"):
   of their new cones, 30 gates. The patch is 36 gates, all 66 endpoints
   proved equal to the patched synthesized netlist by the solver before any
   layout edit. An earlier patch copied the whole read multiplexer (144 of
-  its 189 gates) and missed setup by 2.5 ns (r22's eighth start).
+  its 189 gates) and missed setup by 2.5 ns (r22's eighth start, 70f3274).
 * The ECO stage (eco/functional_eco.tcl, eco/eco_finish.tcl) works on 1.0's
   final database with every release cell locked. It removes the 36 gates
   left without loads, puts each patch gate that reads an endpoint's old net
@@ -212,9 +213,31 @@ routed nets"):
   whose pins changed or that end on a pin at a window edge of the router's
   first pass (the DRT-1231 cause, runs/r21-drt-1231-cause.rst). It then
   places its own antenna diodes (repair_antennas crashes with signal 11 on
-  this database), refills and checks its own extraction.
+  this database), refills and checks its own extraction: +0.116 ns setup at
+  ss, +0.021 ns hold at ff, no electrical miss (r22, a88eb6e).
 * Release 1.0's `make signoff` in r22's clone (07d2e7a) ended SIGNOFF PASS
   with figures equal to r17's; the rev2 stages then ran in the same clone.
+
+Closed for release 1.1: the ECO's sign-off (r22, 9659bc3) and its release
+run (r22, faa2700) pass with nothing failed or pending; LEF and pin order
+equal 1.0's; the ECO's targets are met (55 of 60 cells added, 36 of 40
+removed, 0 moved, 229 of 300 nets rerouted; r22, 9659bc3).
+
+Open for release 1.1 (none of them fails a check):
+
+* One `make signoff-all` from an empty build folder, as the hand-off asks,
+  has not been run to its end: r22 ran `make signoff` and then the rev2
+  targets in one clone, and a single run started at faa2700 was stopped in
+  detailed routing (r22, "Not done").
+* u_registers/_1922_ has 1 ps of slew margin in release 1.0 (0.7489 ns
+  against 0.75, r22's rebuild at 07d2e7a); new wires beside it took it to
+  0.758 ns in r22's eleventh start. 1.1 keeps away from it; a later ECO
+  there may not.
+* The ring node's 64 endpoints take copied cones (30 gates); the search
+  found no proven small patch for them (r22, a88eb6e).
+* repair_antennas crashes (signal 11) on the ECO's database; the ECO
+  places its own diodes (one in r22's thirteenth start).
+* CI takes 1,466 s alone (r26, 76b7927), over the 20 minutes asked.
 
 ## Layout of the repository
 
