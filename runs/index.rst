@@ -96,6 +96,17 @@ r23     e4b6bd6     2          ECO route       -         -         -         0  
                                                                                                     converging slowly
 r24     e4b6bd6     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,299 s
+r22     70f3274     2          ECO             -2.475    -         +0.021    0         0           8th start: buffered copies;
+                                                                                                    236 slew misses (copied read
+                                                                                                    multiplexer)
+r22     c87c225     2          ECO             -0.230    -0.230    +0.024    0         0           9th start: 34-cell patch on
+                                                                                                    routed nets; bit 8 nor4+and2b
+r22     910a690     2          ECO             -0.060    -0.060    +0.024    0         0           10th start: bit 8 as o41a at
+                                                                                                    the mean of its inputs
+r22     a88eb6e     2          ECO             -0.061    -0.061    +0.021    0         0           11th start: o41a beside the
+                                                                                                    register, taps; 6 slew misses
+r22     a88eb6e     2          ECO             -0.122    -0.122    +0.021    0         0           12th start: or4_4 into and2;
+                                                                                                    or4 falls in 1.15 ns
 r22     a88eb6e     2          ECO             +0.116    0.000     +0.021    0         0           revision 0x02, 13th start:
                                                                                                     extraction check passed; 36-gate
                                                                                                     patch, 55 added, 36 removed
