@@ -39,9 +39,13 @@ signoff: views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Release 1.0's flow and sign-off, then the ECO of revision 0x02 and its own.
+# Each runs at the thread count of the run that released it (r17 and r22), so
+# that the detailed router repeats those layouts exactly.
+THREADS_1_0 := 8
+THREADS_REV2 := 12
 signoff-all:
-	$(MAKE) signoff
-	$(MAKE) rev2-signoff
+	$(MAKE) signoff THREADS=$(THREADS_1_0)
+	$(MAKE) rev2-signoff THREADS=$(THREADS_REV2)
 
 # GENERATED FILES
 # Both are committed: the pictures for the README, the feed points for sign-off.
