@@ -62,3 +62,4 @@ include flow/finish.mk
 include flow/checks.mk
 include eco/eco.mk
 include formal/formal.mk
+include lp/lp.mk
