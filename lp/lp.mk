@@ -9,7 +9,7 @@ LP_SYNTH = $(LP)/synth/results/sky130hd/cluny_ntx/base
 LP_SIGNOFF_CONFIG := signoff/cluny_ntx_lp.toml
 LP_STAGE = $(MAKE) BUILD=$(LP) -o $(LP_SYNTH)/1_synth.odb -o $(LP)/memories/list.tsv
 
-.PHONY: lp-src lp-synth lp-place lp-views lp-checks lp-signoff signoff-ci-lp
+.PHONY: lp-src lp-synth lp-place lp-views lp-checks lp-signoff signoff-ci-lp netlist-check
 
 # PATCHED SOURCES
 lp-src: $(LP)/design.json
@@ -61,3 +61,10 @@ lp-signoff: lp-checks
 # CI: LOCK, DESIGN AND BENCH OF THE LOW-POWER COPY
 signoff-ci-lp: $(LP)/design.json
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_lp
+
+# RELEASED NETLISTS
+# The low-power changes live in lp/, so the synthesized netlists of release
+# 1.0 and revision 0x02 must stay those of the releases.
+netlist-check: $(SYNTH_RESULTS)/1_synth.odb $(REV2_SYNTH)/1_synth.odb
+	scripts/check_release_netlists.sh release-1.0=$(SYNTH_RESULTS)/1_2_yosys.v \
+	  revision-0x02=$(REV2_SYNTH)/1_2_yosys.v

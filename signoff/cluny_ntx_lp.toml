@@ -146,3 +146,12 @@ name = "open_macro_gate"
 patch = "tests/faults/macro_gate_open.patch"
 build = "make lp-src"
 fails = "bench"
+
+# RELEASED NETLISTS
+# An edit of the release's own RTL moves Yosys's source lines, so the
+# netlists of releases 1.0 and 1.1 change.
+[[fault]]
+name = "edited_release_rtl"
+patch = "tests/faults/release_rtl_line.patch"
+command = "make netlist-check"
+says = "NETLIST CHECK FAIL"
