@@ -31,3 +31,13 @@ views-check:
 	DATABASE=$(BUILD)/final/final.odb VIEWS=$(BUILD)/views $(OPENROAD) scripts/views_check.tcl
 pin-order-check:
 	DATABASE=$(BUILD)/final/final.odb PINS=$(BUILD)/views/cluny_ntx.pins $(OPENROAD) scripts/pin_order_check.tcl
+
+# PORT LATENCY AGAINST RELEASE 1.0
+# The limits are the specification's (Low-power implementation).
+BUILD_A ?= build
+BUILD_B ?= build/lp
+ARC_LIMIT ?= 0.3
+ARRIVAL_LIMIT ?= 0.2
+.PHONY: port-latency-check
+port-latency-check:
+	BUILD_A=$(BUILD_A) BUILD_B=$(BUILD_B) ARC_LIMIT=$(ARC_LIMIT) ARRIVAL_LIMIT=$(ARRIVAL_LIMIT) scripts/port_latency_check.sh

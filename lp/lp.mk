@@ -48,11 +48,13 @@ lp-views: $(LP_SYNTH)/1_synth.odb $(LP)/memories/list.tsv
 
 # OWN CHECKS
 # Pins, pin order and outline are compared with release 1.0's final
-# database by signoff's frozen check.
+# database by signoff's frozen check, the port registers' clock arrival and
+# the timing model's port arcs with release 1.0's views here.
 lp-checks: lp-views
 	scripts/check_no_512.sh $(LP_SYNTH)/1_2_yosys.v $(LP)/final/final.v
 	$(LP_STAGE) NETLIST=$(LP)/final/final.v DESIGN=$(LP)/design.json \
 	  floorplan-check-final scan-check four-state clock-slew clock-skew views-check pin-order-check
+	$(MAKE) port-latency-check BUILD_A=$(BUILD) BUILD_B=$(LP)
 
 # SIGN-OFF
 lp-signoff: lp-checks

@@ -155,3 +155,11 @@ name = "edited_release_rtl"
 patch = "tests/faults/release_rtl_line.patch"
 command = "make netlist-check"
 says = "NETLIST CHECK FAIL"
+
+# PORT LATENCY
+[[fault]]
+name = "late_port_arc"
+build = "python3 tests/faults/late_port_arc.py build/lp/views/cluny_ntx_slow.lib afe_valid"
+command = "make port-latency-check BUILD_B=build/lp"
+says = "PORT LATENCY CHECK FAIL"
+needs = ["build/final/final.odb", "build/lp/final/final.odb", "build/views/cluny_ntx_slow.lib", "build/views/cluny_ntx_typ.lib", "build/views/cluny_ntx_fast.lib", "build/lp/views/cluny_ntx_slow.lib", "build/lp/views/cluny_ntx_typ.lib", "build/lp/views/cluny_ntx_fast.lib", "build/views/cluny_ntx_slow.spef", "build/views/cluny_ntx_typ.spef", "build/views/cluny_ntx_fast.spef", "build/lp/views/cluny_ntx_slow.spef", "build/lp/views/cluny_ntx_typ.spef", "build/lp/views/cluny_ntx_fast.spef"]
