@@ -49,23 +49,26 @@ proc legal_point {x y} {
 # most, from a tree net of its domain to a last buffer beside its pin. The
 # tree net is the one whose arrival plus the chain's delay comes nearest the
 # target arrival. A clkbuf_8 with 250 um of wire takes about 0.4 ns at the
-# slow corner.
+# slow corner. A sink behind a clock gate has the gate at the root of its
+# chain, beside the tree net's driver, and the buffers after it.
 set segment_length 250.0
 set segment_offset 0.0
 set segment_delay 0.40
+set gate_delay 0.35
 set branch_index 0
-proc hang_branch {iterm x y target nets {exclude ""}} {
+proc hang_branch {iterm x y target nets {exclude ""} {gate ""}} {
   global last_source
-  global segment_length segment_offset segment_delay branch_index
+  global segment_length segment_offset segment_delay gate_delay branch_index
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set extra [expr {$gate eq "" ? 0.0 : $gate_delay}]
   set best ""
   foreach candidate $nets {
     lassign $candidate net net_x net_y arrival
     if {$arrival eq "" || $net eq $exclude} continue
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
     set segments [expr {max(1, int(ceil($distance / $segment_length)))}]
-    set error [expr {abs($arrival + $segment_offset + $segments * $segment_delay - $target) + 0.0002 * $distance}]
+    set error [expr {abs($arrival + $segment_offset + $extra + $segments * $segment_delay - $target) + 0.0002 * $distance}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $net $net_x $net_y $segments $arrival]
     }
@@ -74,9 +77,20 @@ proc hang_branch {iterm x y target nets {exclude ""}} {
   lassign $best error net net_x net_y segments arrival
   set last_source [list [$net getName] $net_x $net_y $arrival]
   $iterm disconnect
+  if {$gate ne ""} {
+    set clock [$gate findITerm CLK]
+    if {[$clock getNet] ne "NULL"} { $clock disconnect }
+    $gate setLocation {*}[legal_point $net_x $net_y]
+    $gate setPlacementStatus PLACED
+    $clock connect $net
+    set net [[$gate findITerm GCLK] getNet]
+    $net setSigType CLOCK
+  }
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
   for {set segment 1} {$segment <= $segments} {incr segment} {
-    if {$segments == 1} {
+    if {$gate ne ""} {
+      set fraction [expr {$segment / double($segments)}]
+    } elseif {$segments == 1} {
       set fraction 1.0
     } else {
       set fraction [expr {($segment - 1) / double($segments - 1)}]
@@ -165,8 +179,15 @@ proc domain_mean {leaves} {
 }
 
 set domains [list clk_core]
+set macro_gates [dict values $sram_gates]
 foreach inst [$block getInsts] {
+  if {$inst in $macro_gates} continue
   if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} { lappend domains [$inst getName] }
+}
+
+proc sram_gate {iterm} {
+  global sram_gates
+  expr {[dict exists $sram_gates $iterm] ? [dict get $sram_gates $iterm] : ""}
 }
 
 # CLOCK GATES
@@ -436,7 +457,7 @@ foreach iterm $sram_pins {
   lassign [pin_center $iterm] x y
   lassign [legal_point $x $y] x y
   lassign [dict get $sram_targets $iterm] target registers
-  lassign [hang_branch $iterm $x $y $target $nets] segments arrival
+  lassign [hang_branch $iterm $x $y $target $nets "" [sram_gate $iterm]] segments arrival
   lappend sram_hangs $iterm $segments $arrival
   dict set sram_sources $iterm $last_source
   puts [format "%s/%s hung from a net at %.3f ns through %d buffers, target %.3f ns from %d registers" \
@@ -449,7 +470,7 @@ estimate_parasitics -placement
 # an offset and a delay a buffer, by least squares. An SRAM pin more than
 # 0.08 ns off its target is then hung again, twice over.
 proc fit_branches {hangs} {
-  global segment_offset segment_delay
+  global segment_offset segment_delay gate_delay
   set n 0
   set sx 0.0
   set sy 0.0
@@ -457,6 +478,7 @@ proc fit_branches {hangs} {
   set sxy 0.0
   foreach {iterm segments source} $hangs {
     set delay [expr {[iterm_arrival $iterm] - $source}]
+    if {[sram_gate $iterm] ne ""} { set delay [expr {$delay - $gate_delay}] }
     incr n
     set sx [expr {$sx + $segments}]
     set sy [expr {$sy + $delay}]
@@ -493,7 +515,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set error [expr {[iterm_arrival $iterm] - $target}]
     if {abs($error) <= 0.08} continue
     lassign [legal_point {*}[pin_center $iterm]] x y
-    lassign [hang_branch $iterm $x $y $target $nets] segments arrival
+    lassign [hang_branch $iterm $x $y $target $nets "" [sram_gate $iterm]] segments arrival
     dict set sram_sources $iterm $last_source
     lappend rehung $iterm $segments $arrival
     puts [format "%s/%s %.3f ns off its target, hung again" [[$iterm getInst] getName] \
@@ -515,7 +537,8 @@ foreach iterm $sram_pins {
   set net [$block findNet $source]
   if {$net eq "NULL"} continue
   lassign [legal_point {*}[pin_center $iterm]] x y
-  hang_branch $iterm $x $y [lindex [dict get $sram_targets $iterm] 0] [list [list $net $source_x $source_y $source_arrival]]
+  hang_branch $iterm $x $y [lindex [dict get $sram_targets $iterm] 0] [list [list $net $source_x $source_y $source_arrival]] \
+    "" [sram_gate $iterm]
   incr restored
 }
 puts "SRAM pins back on their best branch: $restored, clock buffers removed: [remove_dangling_buffers]"

@@ -10,18 +10,30 @@ file mkdir $reports
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own and clocks them well
 # ahead of the registers. The SRAM clock pins are taken off clk_core here and
-# joined to the nearest leaf of the register tree once it is built.
+# joined to the nearest leaf of the register tree once it is built. A port
+# behind a clock gate keeps its gate, which leaves clk_core instead and is
+# hung at the root of the pin's branch, so that the branch stops with it.
 set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach name {clk0 clk1} {
     set iterm [$inst findITerm $name]
-    if {[[$iterm getNet] getName] ne "clk_core"} { error "[$inst getName]/$name is not on clk_core" }
-    $iterm disconnect
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {[$net getName] eq "clk_core"} {
+      $iterm disconnect
+    } elseif {$driver ne "NULL" && [string match sky130_fd_sc_hd__sdlclkp_* [[[$driver getInst] getMaster] getName]]
+        && [[[[$driver getInst] findITerm CLK] getNet] getName] eq "clk_core"} {
+      [[$driver getInst] findITerm CLK] disconnect
+      dict set sram_gates $iterm [$driver getInst]
+    } else {
+      error "[$inst getName]/$name is neither on clk_core nor behind a clock gate on it"
+    }
     lappend sram_pins $iterm
   }
 }
-puts "SRAM clock pins taken off clk_core: [llength $sram_pins]"
+puts "SRAM clock pins taken off clk_core: [llength $sram_pins], of them behind clock gates: [dict size $sram_gates]"
 
 # CLOCK TREE
 # The tree is characterized at the slow corner, the first one defined. With
