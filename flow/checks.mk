@@ -41,3 +41,11 @@ ARRIVAL_LIMIT ?= 0.2
 .PHONY: port-latency-check
 port-latency-check:
 	BUILD_A=$(BUILD_A) BUILD_B=$(BUILD_B) ARC_LIMIT=$(ARC_LIMIT) ARRIVAL_LIMIT=$(ARRIVAL_LIMIT) scripts/port_latency_check.sh
+
+# MACRO CLOCK EDGES AGAINST CHIP-SELECT DUTY
+# GATED=1 expects every macro port to be clocked only in its selected cycles.
+GATED ?= 0
+DESIGN ?= design.json
+.PHONY: macro-clock-check
+macro-clock-check:
+	BUILD=$(BUILD) DESIGN=$(DESIGN) GATED=$(GATED) scripts/macro_clock_check.sh $(NETLIST)

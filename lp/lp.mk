@@ -54,6 +54,7 @@ lp-checks: lp-views
 	scripts/check_no_512.sh $(LP_SYNTH)/1_2_yosys.v $(LP)/final/final.v
 	$(LP_STAGE) NETLIST=$(LP)/final/final.v DESIGN=$(LP)/design.json \
 	  floorplan-check-final scan-check four-state clock-slew clock-skew views-check pin-order-check
+	$(LP_STAGE) NETLIST=$(LP)/final/final.v DESIGN=$(LP)/design.json GATED=1 macro-clock-check
 	$(MAKE) port-latency-check BUILD_A=$(BUILD) BUILD_B=$(LP)
 
 # SIGN-OFF

@@ -120,6 +120,9 @@ r25     9659bc3     2          placement       +1.221    0.000     +0.082    not
                                                                                                     beside other runs
 r26     76b7927     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,466 s
+r28     07d2e7a     2          measurement     -         -         -         -         -           release 1.0's power by macro
+                                                                                                    port, clock cell kind and unit;
+                                                                                                    gated estimate 85.3 mW (16 ports)
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
@@ -128,4 +131,5 @@ r07-ci-placement.rst, r08-first-routed-layout.rst, r10-clock-tree-rebuild.rst,
 r11-closure-on-the-45-percent-outline.rst, r15-route-stage-trials.rst,
 r16-clean-run-with-route-touch-up.rst, r17-release-1.0.rst,
 r20-surviving-mutant-proofs.rst, r21-drt-1231-cause.rst,
-r22-release-1.1-clean-run.rst, r23-functional-eco-trials.rst.
+r22-release-1.1-clean-run.rst, r23-functional-eco-trials.rst,
+r28-power-measurement.rst.

@@ -163,3 +163,13 @@ build = "python3 tests/faults/late_port_arc.py build/lp/views/cluny_ntx_slow.lib
 command = "make port-latency-check BUILD_B=build/lp"
 says = "PORT LATENCY CHECK FAIL"
 needs = ["build/final/final.odb", "build/lp/final/final.odb", "build/views/cluny_ntx_slow.lib", "build/views/cluny_ntx_typ.lib", "build/views/cluny_ntx_fast.lib", "build/lp/views/cluny_ntx_slow.lib", "build/lp/views/cluny_ntx_typ.lib", "build/lp/views/cluny_ntx_fast.lib", "build/views/cluny_ntx_slow.spef", "build/views/cluny_ntx_typ.spef", "build/views/cluny_ntx_fast.spef", "build/lp/views/cluny_ntx_slow.spef", "build/lp/views/cluny_ntx_typ.spef", "build/lp/views/cluny_ntx_fast.spef"]
+
+# MACRO CLOCK EDGES
+# One gated SRAM port put back on its gate's input clock: the bench still
+# passes, and only the edge count shows it.
+[[fault]]
+name = "bypass_macro_gate"
+build = "python3 tests/faults/bypass_macro_gate.py build/lp/final/final.v"
+command = "make macro-clock-check BUILD=build/lp NETLIST=build/lp/final/final.v DESIGN=build/lp/design.json GATED=1"
+says = "MACRO CLOCK CHECK FAIL"
+needs = ["build/lp/final/final.v", "build/lp/design.json"]
