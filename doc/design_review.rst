@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A second
-reading of the plan added C1 to C4. Every fault below was shown with a failing
-case, and the plan and the specification now carry its fix.
+reading of the plan added C1 to C4. The plan of the low-power implementation
+(release 2.0) changed the architecture and got its own reading on the same
+terms, which found L1 to L4. Every fault below was shown with a failing case,
+and the plan and the specification now carry its fix.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +127,60 @@ case, and the plan and the specification now carry its fix.
      - Every symbol is completed with zero carriers to 2,048 beats after an early
        map_first or map_last, and the framing error flag is set.
      - bench run ``errors`` (``framing`` case)
+   * - L1
+     - Release 1.0's tree reaches the mean register 4.306 ns after clk_core
+       at ss (run r16), with the port registers inside its 0.377 ns spread.
+       The planned tree of at most 3.0 ns clocks them at least 1.3 ns earlier,
+       beyond the 0.5 ns port-skew bound. A chip balanced for 1.0 then
+       captures ifft_sample_data 1.3 ns sooner, which leaves about 2.7 ns of
+       the 4.0 ns internal budget, and the IFFT loses 1.3 ns of hold on
+       ifft_carrier_data. The LEF stays the
+       same while every port arc of the timing model moves.
+     - high
+     - The shorter tree is not built. Release 2.0 keeps release 1.0's tree
+       method, so the port registers keep their latency. Their mean arrival
+       must stay within 0.2 ns of 1.0's at ss, tt and ff, and every port arc
+       of the timing models within 0.3 ns.
+     - ``make port-latency-check`` in ``lp-checks`` (fault ``late_port_arc``)
+   * - L2
+     - The enable of coef_bank0's read-port gate is tied to 1. The macro then
+       sees every edge with csb1 high on the idle ones, which is release 1.0's
+       clocking, so the bench passes and the mutant survives. Widening any of
+       the 18 enables or tying the test enable high survives as well. The plan
+       also said that dout holds between reads, but the kit's model drives it
+       unknown after every edge of its port clock.
+     - medium
+     - The gated wrapper asserts that each port clock rises exactly at the
+       edges where its chip select or the test enable is asserted. A script
+       counts each port's clock edges in the workload's gate-level run against
+       its chip-select cycles. The specification states the dout behavior.
+     - the wrapper's assertion in every bench run (fault ``open_macro_gate``);
+       scripts/macro_clock_check.sh (fault ``bypass_macro_gate``)
+   * - L3
+     - The gates need scan_enable on the SRAM wrapper and on every unit that
+       holds one, and a change in the clock tree stage. These are the files
+       from which make rebuilds release 1.0 and on which the 1.1 ECO runs, so
+       1.0's netlist stays the same only if the tools reproduce it from edited
+       files. Yosys writes each cell's source line into the netlist, so even a
+       define that leaves the logic unchanged alters it.
+     - medium
+     - rtl/ stays release 1.0's. Release 2.0's changes are a patch in lp/ that
+       make applies to a copy after revision 0x02's patch, and the synthesized
+       netlists of release 1.0 and revision 0x02 are compared with those of
+       commit 05c9a69. The clock tree stage changes nothing where no SRAM pin
+       sits behind a gate.
+     - ``make netlist-check`` in CI and in ``make signoff-all`` (fault
+       ``edited_release_rtl``); release 1.0's clock tree stage rerun with the
+       changed scripts on run r27's placement, which wrote a database byte for
+       byte equal to r27's; the clean rebuild of 1.0 and 1.1 by ``make
+       signoff-all`` (run r27, before the low-power changes)
+   * - L4
+     - The macro's Liberty view charges 9.59 pJ on every edge of clk0 and clk1
+       for every csb and web state, so every macro shows the same power in
+       release 1.0's per-instance report whatever its traffic. Read as
+       activity, every port would be busy in every cycle and none would be
+       gated.
+     - low
+     - Each port's activity is the share of workload cycles in which its chip
+       select is asserted, from the workload simulation.
+     - the activity table in run r28's record

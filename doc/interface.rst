@@ -160,12 +160,20 @@ Revisions
 Two revisions of the block exist. They differ only in the two constants below,
 and every other port, field and timing is the same.
 
-========  ===========  ==================  ================================
+========  ===========  ==================  ==========================================
 revision  node number  INFO[15:8]          release
-========  ===========  ==================  ================================
+========  ===========  ==================  ==========================================
 0x01      9            0x01                1.0
 0x02      10           0x02                1.1, a functional ECO of 1.0
-========  ===========  ==================  ================================
+0x02      10           0x02                2.0, with gated macro clocks, laid out anew
+========  ===========  ==================  ==========================================
+
+Release 2.0 has the same ports, registers and timing at the ports as revision
+0x02 and reads 0x02 in INFO[15:8]. Its macro ports are clocked only in the
+cycles that select them, so the read data of an idle gated port holds its last
+read where release 1.0's went unknown. No register uses the read data outside
+the cycle after a read, so this is not visible at any port (cluny-ntx
+specification, Low-power implementation).
 
 Where requests meet
 -------------------

@@ -653,3 +653,150 @@ gates and an allowance of 24 for the ECO's buffers); at most 40 removed (the
 36 gates that lose their loads and 4 for diodes on their nets); at most 300
 nets rerouted (the 99 whose wires the ECO destroys and 200 for the router's
 rip-up beside them and the antenna round).
+
+Low-power implementation (release 2.0)
+--------------------------------------
+
+Release 2.0 stops each macro port's clock in the cycles where the port is not
+selected. The macro's Liberty view charges the same energy on every edge of
+clk0 and clk1 whatever csb0 and csb1 hold, so the chip selects of release 1.0
+save no power and only a stopped clock does. Release 2.0 has revision 0x02's
+function (ring node 10, INFO[15:8] = 0x02) and is laid out afresh from its own
+synthesis. Its sign-off configuration is signoff/cluny_ntx_lp.toml, its build
+folder build/lp, and ``make lp-signoff`` builds and signs it off.
+
+Against release 1.0 these stay the same:
+
+* the function of revision 0x02, every port and register, both latencies and
+  the throughput. The testbench is release 1.0's with revision 0x02's constant
+  patch, as for release 1.1.
+* the outline, the macro places and orientations, the pins and the pin order.
+  Sign-off compares the ports, pins, pin order and outline with release 1.0's
+  final database, and the floorplan check holds the macros to their columns,
+  rows and orientations.
+* the clock latency at the port registers, so that a chip timed with release
+  1.0 needs no new clock balance. The mean clock arrival of the port registers
+  on clk_core and on clk_ring must stay within 0.2 ns of release 1.0's at ss,
+  tt and ff, and every port arc of the timing models within 0.3 ns of release
+  1.0's, the arcs through the clock tree included. ``make port-latency-check``
+  compares both, and ``lp-checks`` runs it against release 1.0's build. On run
+  r22's builds, release 1.1 against release 1.0 gave +0.016 ns of arrival and
+  0.042 ns as the largest arc difference.
+* the locked limits of release 1.0. Release 2.0 adds a power target of at most
+  90 mW at tt on the workload, with the 6 mW estimate for each macro included.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Both ports of every macro are gated, 18 gates in all. The gates sit in the gated SRAM wrapper
+(ntx_sram_256x32_gated, instances rw_gate and read_gate). Each is an
+ntx_clock_gate (sky130_fd_sc_hd__sdlclkp_4) with the port's chip-select term on
+GATE and scan_enable on SCE. The GATE term is exactly the term whose inverse
+drives csb0 or csb1. delay_bank reads and writes every beat in traffic, but
+it idles between frames (88.6% of the workload run, run r28), so it is gated
+too.
+
+=============================  ================  ===========================================  ===========
+instance                       port              enable (chip select)                         test enable
+=============================  ================  ===========================================  ===========
+u_carrier/u_mask/mask_bank0    clk0, read-write  mask_table_valid && !mask_table_addr[8]      scan_enable
+u_carrier/u_mask/mask_bank0    clk1, read        read_enable0                                 scan_enable
+u_carrier/u_mask/mask_bank1    clk0, read-write  mask_table_valid && mask_table_addr[8]       scan_enable
+u_carrier/u_mask/mask_bank1    clk1, read        read_enable1                                 scan_enable
+u_engine/coef_bank0..3         clk0, read-write  rw_enable[b] (registered)                    scan_enable
+u_engine/coef_bank0..3         clk1, read        read_enable[b] (registered)                  scan_enable
+u_window/tail_bank0, 1         clk0, read-write  tail_write                                   scan_enable
+u_window/tail_bank0, 1         clk1, read        tail_read                                    scan_enable
+u_carrier/u_delay/delay_bank   clk0, read-write  advance && write_valid                       scan_enable
+u_carrier/u_delay/delay_bank   clk1, read        read_enable                                  scan_enable
+=============================  ================  ===========================================  ===========
+
+The macro samples csb, web and the address at the rising edge. A selected port
+therefore sees exactly the edges of the ungated clock and an unselected port
+sees none, and every access happens at the edge where it happened in release
+1.0. The enables are those of release 1.0, and none is computed a cycle ahead.
+
+In scan shift scan_enable opens every gate, and the macros see every shift
+clock as in release 1.0.
+
+Read data of a gated port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's model drives dout unknown after every rising edge of its port clock
+and loads it at the falling edge of a read. In release 1.0 dout went unknown
+after every idle edge. Behind a closed gate there is no edge, so dout holds the
+last read. No register may use dout outside the cycle after a read, as in
+release 1.0, and the held value is never seen at a port.
+
+Gate check
+~~~~~~~~~~
+
+A gate that opens more often than its port is selected changes no port
+behavior, so the testbench cannot see it. The gated wrapper therefore asserts,
+at every falling edge of clk, that each port clock rose at the last rising edge
+exactly when its chip select or scan_enable was asserted. It counts the port
+clock's edges with a toggle register and compares the toggle with the enable
+registered on clk. While either is unknown in four-state simulation the check
+is skipped. It is part of every testbench run of release 2.0, and with the
+read gate's enable tied to 1 (sign-off fault open_macro_gate) every run must
+fail with "read port clock does not follow its chip select".
+
+scripts/macro_clock_check.sh counts each port's clock edges in the workload's
+gate-level run against the cycles in which its chip select is asserted. With
+one gate bypassed in the netlist (fault bypass_macro_gate) it must fail.
+
+Clock tree of the gated ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by release 1.0's method (section Clock tree above), with one
+change for the gated ports. A gated SRAM port keeps its gate. The gate is taken
+off clk_core before the tree is built and is then placed at the root of the
+pin's branch, beside the driver of the tree net that the branch starts from,
+with the branch buffers after it, so that they stop with the gate. The branch
+fit counts 0.35 ns for the gate. The branch target stays the mean arrival of
+the registers that launch into the port and capture from it. Leaves are still padded up to the latest 3% and touched up at routing, so
+the port registers keep release 1.0's clock latency.
+
+A shorter tree (leaves balanced to the median arrival, with a delay chain at
+the root to restore the port latency) is not built, because the gating alone
+is expected to meet the power target and release 1.0's tree keeps the port
+latency by construction. It remains open work.
+
+A gate's enable must set up to the gate's own clock, which sits at the root of
+the branch and arrives earlier than the registers by the branch delay. At the
+clock tree stage on release 2.0's placement (build/lp, commit 1f00992) setup
+was +0.383 ns at ss and hold +0.050 ns at ff, against +0.355 ns and +0.055 ns
+for release 1.0 at the same stage (run r22). The same stage with these
+scripts on run r27's placement of release 1.0 wrote a database byte for byte
+equal to r27's, so release 1.0's tree is unchanged. Release 2.0 is not yet signed off,
+so its routed timing is still to be measured.
+
+Sources
+~~~~~~~
+
+rtl/ stays release 1.0's. make (lp/lp.mk) builds release 2.0's sources in a
+copy under build/lp/src in three steps:
+
+* revision 0x02's patches from eco/ are applied to a copy of rtl/, tb/, model/
+  and tests/.
+* lp/rtl.patch threads scan_enable into ntx_carrier_path, ntx_mask and
+  ntx_delay and swaps the nine SRAM instances to the gated wrapper.
+* the gated wrapper from lp/rtl/ is added to the copy.
+
+A define in the RTL cannot select the gates. Yosys writes each cell's source
+file and line into the netlist, so any line added to a release's RTL file
+changes the synthesized netlists of release 1.0 and revision 0x02 (one added
+comment line changed both). ``make netlist-check`` compares those two netlists
+with the sums of the netlists of commit 05c9a69 (flow/release_netlists.txt),
+after cutting the build folder's path out of the source attributes. It runs in
+CI and first in ``make signoff-all``. The sign-off fault edited_release_rtl
+adds one comment line to rtl/ntx_delay.sv, and the check must then fail.
+
+Power
+~~~~~
+
+The power budget rests on each macro port's activity, the share of workload
+cycles in which its chip select is asserted, taken from the workload
+simulation. Per-instance power cannot show it, because the Liberty view
+charges every edge alike. The activities, the split of release 1.0's power and
+the budget of release 2.0 are in run r28.
