@@ -7,7 +7,7 @@
 LP = $(BUILD)/lp
 LP_SYNTH = $(LP)/synth/results/sky130hd/cluny_ntx/base
 LP_SIGNOFF_CONFIG := signoff/cluny_ntx_lp.toml
-LP_STAGE = $(MAKE) BUILD=$(LP) -o $(LP_SYNTH)/1_synth.odb -o $(LP)/memories/list.tsv
+LP_STAGE = $(MAKE) BUILD=$(LP) -o $(LP)/memories/list.tsv
 
 .PHONY: lp-src lp-synth lp-place lp-views lp-checks lp-signoff signoff-ci-lp netlist-check
 
@@ -36,8 +36,10 @@ $(LP_SYNTH)/1_synth.odb: $(LP)/design.json flow/config.mk constraints/func.sdc $
 	scripts/check_no_512.sh $(LP_SYNTH)/1_2_yosys.v
 
 # LAYOUT AND VIEWS
-# The release's stages with BUILD set to $(LP); -o keeps make from reaching
-# back into the release's synthesis.
+# The release's stages with BUILD set to $(LP). The synthesis is made here
+# first, so the stage make finds it newer than rtl/ and never runs the
+# release's synthesis rule on it; -o keeps it off the memory list, a link to
+# the release's.
 $(LP)/memories/list.tsv: $(BUILD)/memories/list.tsv
 	mkdir -p $(LP)
 	ln -sfn $(abspath $(BUILD)/memories) $(LP)/memories
