@@ -49,12 +49,13 @@ proc legal_point {x y} {
 # most, from a tree net of its domain to a last buffer beside its pin. The
 # tree net is the one whose arrival plus the chain's delay comes nearest the
 # target arrival. A clkbuf_8 with 250 um of wire takes about 0.4 ns at the
-# slow corner. A sink behind a clock gate has the gate at the root of its
-# chain, beside the tree net's driver, and the buffers after it.
+# slow corner. A sink behind a clock gate has the gate in place of the
+# chain's first buffer, beside the tree net's driver, so that the rest of
+# the chain stops with it. The gate takes about 0.05 ns more than a buffer.
 set segment_length 250.0
 set segment_offset 0.0
 set segment_delay 0.40
-set gate_delay 0.35
+set gate_delay 0.05
 set branch_index 0
 proc hang_branch {iterm x y target nets {exclude ""} {gate ""}} {
   global last_source
@@ -87,10 +88,9 @@ proc hang_branch {iterm x y target nets {exclude ""} {gate ""}} {
     $net setSigType CLOCK
   }
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-  for {set segment 1} {$segment <= $segments} {incr segment} {
-    if {$gate ne ""} {
-      set fraction [expr {$segment / double($segments)}]
-    } elseif {$segments == 1} {
+  set first [expr {$gate eq "" ? 1 : 2}]
+  for {set segment $first} {$segment <= $segments} {incr segment} {
+    if {$segments == 1} {
       set fraction 1.0
     } else {
       set fraction [expr {($segment - 1) / double($segments - 1)}]
@@ -501,6 +501,8 @@ proc note_best {iterm error} {
   }
 }
 
+set sram_aims {}
+foreach iterm $sram_pins { dict set sram_aims $iterm [lindex [dict get $sram_targets $iterm] 0] }
 for {set pass 1} {$pass <= 3} {incr pass} {
   sta::worst_slack_cmd max
   foreach iterm $sram_pins {
@@ -514,8 +516,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set target [lindex [dict get $sram_targets $iterm] 0]
     set error [expr {[iterm_arrival $iterm] - $target}]
     if {abs($error) <= 0.08} continue
+    # A gated branch is aimed off its target by its own error as well: a
+    # late one otherwise keeps its source net, and at routing it then sets
+    # the touch-up's target for every leaf.
+    set aim $target
+    if {[sram_gate $iterm] ne ""} {
+      set aim [expr {[dict get $sram_aims $iterm] - $error}]
+      dict set sram_aims $iterm $aim
+    }
     lassign [legal_point {*}[pin_center $iterm]] x y
-    lassign [hang_branch $iterm $x $y $target $nets "" [sram_gate $iterm]] segments arrival
+    lassign [hang_branch $iterm $x $y $aim $nets "" [sram_gate $iterm]] segments arrival
     dict set sram_sources $iterm $last_source
     lappend rehung $iterm $segments $arrival
     puts [format "%s/%s %.3f ns off its target, hung again" [[$iterm getInst] getName] \
@@ -551,6 +561,7 @@ foreach iterm $sram_pins {
   set error [expr {[iterm_arrival $iterm] - [lindex [dict get $sram_targets $iterm] 0]}]
   if {$error >= -0.1} continue
   set last [[[$iterm getNet] getFirstOutput] getInst]
+  if {![is_clock_buffer $last]} continue
   set cells [pad_cells [expr {-$error}]]
   if {$cells eq "" || [dict exists $pads $last]} continue
   set_pad $last $cells

@@ -252,11 +252,24 @@ proc estimate_after_changes {} {
 }
 
 estimate_parasitics -global_routing
+# A leaf behind a macro's clock gate drives one SRAM pin, whose branch the
+# tree stage could not bring earlier. It is touched up like any leaf but sets
+# no floor, so that a late gated branch does not delay every register.
+proc gated_macro_leaf {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {[[ord::get_db_block] findInst [clock_domain $net]] eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
 set leaves [touch_leaves]
 touch_report "before" $leaves
 set floors {}
 foreach leaf $leaves {
   lassign $leaf inst arrival
+  if {[gated_macro_leaf $inst]} continue
   set give_back 0.0
   foreach pad [pad_chain $inst] {
     set give_back [expr {$give_back + [pad_effect [[$pad getMaster] getName]] - [pad_effect $smallest_pad]}]

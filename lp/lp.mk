@@ -9,7 +9,7 @@ LP_SYNTH = $(LP)/synth/results/sky130hd/cluny_ntx/base
 LP_SIGNOFF_CONFIG := signoff/cluny_ntx_lp.toml
 LP_STAGE = $(MAKE) BUILD=$(LP) -o $(LP)/memories/list.tsv
 
-.PHONY: lp-src lp-synth lp-place lp-views lp-checks lp-signoff signoff-ci-lp netlist-check
+.PHONY: lp-src lp-synth lp-place lp-views lp-checks lp-signoff signoff-ci-lp netlist-check lp-picture
 
 # PATCHED SOURCES
 lp-src: $(LP)/design.json
@@ -73,3 +73,8 @@ signoff-ci-lp: $(LP)/design.json
 netlist-check: $(SYNTH_RESULTS)/1_synth.odb $(REV2_SYNTH)/1_synth.odb
 	scripts/check_release_netlists.sh release-1.0=$(SYNTH_RESULTS)/1_2_yosys.v \
 	  revision-0x02=$(REV2_SYNTH)/1_2_yosys.v
+
+# PICTURE
+# doc/layout_lp.png, release 2.0's GDS drawn as release 1.0's doc/layout.png.
+lp-picture: $(LP)/final/final.gds
+	$(PYTHON_EXE) scripts/layout_picture_gds.py $(LP)/final/final.gds doc/layout_lp.png 1500
