@@ -27,10 +27,18 @@ $(BUILD)/eco/eco1.odb: $(BUILD)/route/extracted/slow.spef flow/eco.tcl $(FLOW_SC
 	  $(OPENROAD) -log $(BUILD)/eco/eco1.log flow/eco.tcl
 	BUILD=$(BUILD) DATABASE=$@ OUT=$(BUILD)/eco/extracted1 \
 	  $(OPENROAD) -log $(BUILD)/eco/extract1.log flow/extract.tcl
+# Release 2.0 sets ECO_SLEW: its own round then sizes up the buffers of
+# nets that antenna diodes load past the slew limit (lp/eco_slew.tcl).
 eco: $(BUILD)/eco/eco.odb
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/eco1.odb
 	BUILD=$(BUILD) INPUT=$< SPEF=$(BUILD)/eco/extracted1 OUTPUT=$@ ROUND=2 \
 	  $(OPENROAD) -log $(BUILD)/eco/eco2.log flow/eco.tcl
+ifneq ($(ECO_SLEW),)
+	BUILD=$(BUILD) DATABASE=$@ OUT=$(BUILD)/eco/extracted2 \
+	  $(OPENROAD) -log $(BUILD)/eco/extract2.log flow/extract.tcl
+	BUILD=$(BUILD) INPUT=$@ SPEF=$(BUILD)/eco/extracted2 REPORTS=$(BUILD)/eco OUTPUT=$@ \
+	  $(OPENROAD) -log $(BUILD)/eco/eco_slew.log lp/eco_slew.tcl
+endif
 	BUILD=$(BUILD) DATABASE=$@ OUT=$(BUILD)/eco/extracted REQUIRE_CLEAN=1 \
 	  $(OPENROAD) -log $(BUILD)/eco/extract.log flow/extract.tcl
 

@@ -7,7 +7,7 @@
 LP = $(BUILD)/lp
 LP_SYNTH = $(LP)/synth/results/sky130hd/cluny_ntx/base
 LP_SIGNOFF_CONFIG := signoff/cluny_ntx_lp.toml
-LP_STAGE = $(MAKE) BUILD=$(LP) -o $(LP)/memories/list.tsv
+LP_STAGE = $(MAKE) BUILD=$(LP) ECO_SLEW=1 -o $(LP)/memories/list.tsv
 
 .PHONY: lp-src lp-synth lp-place lp-views lp-checks lp-signoff signoff-ci-lp netlist-check lp-picture
 

@@ -120,9 +120,21 @@ r25     9659bc3     2          placement       +1.221    0.000     +0.082    not
                                                                                                     beside other runs
 r26     76b7927     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,466 s
+r27     921dc30     2          sign-off        +0.115    0.000     +0.023    0         0 (deck)    make signoff-all from an empty
+                                                                                                    folder: release 1.0 SIGNOFF PASS,
+                                                                                                    31 checks, figures as recorded
 r28     07d2e7a     2          measurement     -         -         -         -         -           release 1.0's power by macro
                                                                                                     port, clock cell kind and unit;
                                                                                                     gated estimate 85.3 mW (16 ports)
+r29     1237350     2          global route    +0.153    0.000     +0.037    0         not run     release 2.0 attempt 1, 18 gates:
+                                                                                                    touch-up target 4.728 ns, stopped
+                                                                                                    in detailed routing
+r29     ad97b83     2          global route    +0.238    0.000     +0.045    0         not run     release 2.0 attempt 2: gate for
+                                                                                                    the first branch buffer, target
+                                                                                                    4.614 ns
+r30     ad97b83     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 1,571 s
+                                                                                                    beside other runs
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
@@ -132,4 +144,5 @@ r11-closure-on-the-45-percent-outline.rst, r15-route-stage-trials.rst,
 r16-clean-run-with-route-touch-up.rst, r17-release-1.0.rst,
 r20-surviving-mutant-proofs.rst, r21-drt-1231-cause.rst,
 r22-release-1.1-clean-run.rst, r23-functional-eco-trials.rst,
-r28-power-measurement.rst.
+r27-clean-rebuild-of-1.0-and-1.1.rst, r28-power-measurement.rst,
+r29-low-power-implementation.rst.

@@ -56,7 +56,7 @@ in runs/signoff.csv. Timing rests on the SRAM's typical-only Liberty with a
 |---|---|---|---|---|---|---|
 | 1.0 | 0x01 | signoff/cluny_ntx.toml | 70e6622 | SIGNOFF PASS, 29 checks, none failed or pending | r17 | bc29139, SIGNOFF PASS, 31 checks, nothing open |
 | 1.1 | 0x02 | signoff/cluny_ntx_rev2.toml | 9659bc3 | SIGNOFF PASS, 30 checks, none failed or pending | r22 | faa2700, SIGNOFF PASS, 32 checks, nothing open |
-| 2.0 (low-power, cluny_ntx_lp) | - | - | - | in progress, not signed off | - | - |
+| 2.0 (low-power) | 0x02 | signoff/cluny_ntx_lp.toml | - | not signed off: routed, 83.1 mW at tt (goal 90), port arcs and one slew round open | r29 | - |
 
 A release run judges its run's results with `--release` from the release
 commit, which differs only in documents and run records, and also compares
@@ -67,8 +67,12 @@ Revision 0x02 answers ring node 10 instead of 9 and reads 0x02 in INFO[15:8].
 It is a functional ECO on release 1.0's final database, with 1.0's RTL and
 scripts left as they are. Its patch, its figures against 1.0 and its changed
 cells are in the integration notes, section "Revision 0x02 functional ECO".
-Release 2.0 is revision 0x02's function with gated macro clocks, laid out
-afresh, to release 1.0's locked limits with workload power at most 90 mW.
+Release 2.0 is revision 0x02's function with the clock of every macro port
+gated by its chip select, laid out afresh, to release 1.0's locked limits
+with workload power at most 90 mW (specification, section "Low-power
+implementation (release 2.0)"). Its second attempt reads 83.1 mW against
+1.0's 110.85 mW (run r29, ad97b83; the power check alone), and its
+measurement and budget are in run r28.
 
 ## Open work
 
@@ -89,11 +93,6 @@ Release 1.0:
   compared on random cycles only (r17, 70e6622).
 
 Release 1.1:
-* No single `make signoff-all` from an empty build folder had run to its end
-  by r22, which ran `make signoff` and then the rev2 targets in one clone. A
-  run started at faa2700 was stopped in detailed routing (the run record "r22:
-  release 1.0 rebuilt and the revision 0x02 ECO from a clean clone", section
-  "Not done").
 * u_registers/_1922_ has 1 ps of slew margin in 1.0 (0.7489 ns against 0.75,
   r22's rebuild at 07d2e7a), and new wires beside it took it to 0.758 ns in
   r22's eleventh ECO start. 1.1 keeps away from it, but a later ECO may not.
@@ -101,12 +100,31 @@ Release 1.1:
   the search found no proven small patch for them (r22, a88eb6e).
 * repair_antennas crashes (signal 11) on the ECO's database, so the ECO
   places its own diodes (one in r22's thirteenth start).
-* CI takes 1,466 s alone (r26, 76b7927), over its aim of 20 minutes. It took
-  1,658 s beside the sign-off runs (r25, 9659bc3) and 1,299 s at e4b6bd6 (r24).
+* CI took 1,571 s beside the sign-off runs (r30, ad97b83), with the
+  checks of release 2.0's copy and the netlist check added. That is over the
+  requirements' aim of 20 minutes. It took 1,466 s alone at 76b7927 (r26).
+
+Release 2.0 (run r29):
+* Not signed off. Its full sign-off, its release run and one `make
+  signoff-all` of all three releases from an empty folder have not run.
+* 39 port arcs at ss and 3 at tt of its timing model differ from release
+  1.0's by more than 0.3 ns (largest 0.864 ns, ifft_carrier_data[34] clock
+  to output), so `make port-latency-check` fails and `make lp-checks` stops
+  there. The port registers' mean clock arrival is within 0.024 ns of 1.0's.
+* The release ECO rounds left four ifft sample input nets 0.06 ns over the
+  slew limit, loaded by antenna diodes; the stage's own slew round
+  (lp/eco_slew.tcl) was first run on that database by hand.
+* The shorter clock tree of the plan is not built, and the touch-up adds
+  1,137 delay cells.
 
 ## Clean rebuild
 
-A clean rebuild of releases 1.0 and 1.1 by `make signoff-all` from an empty build folder (run r27) is recorded in the run records.
+`make signoff-all` in a fresh clone at 921dc30, with build/ a link to an
+empty folder and the locked files beside it, ran release 1.0 and the ECO of
+revision 0x02 from 08:25 to 12:29 (run r27). Both sign-offs compared the lock
+and the recorded figures: SIGNOFF PASS for cluny_ntx (31 checks) and for
+cluny_ntx_rev2 (32 checks), every figure of runs/signoff.csv matched
+exactly. Release 2.0 joined the target after r27 had started.
 
 ## Layout of the repository
 
