@@ -76,8 +76,9 @@ measurement and budget are in run r28.
 
 ## Open work
 
-Nothing fails and nothing is pending for 1.0 or 1.1 (signoff/pending is
-empty), and none of these points fails a check. Release 2.0 is not signed off.
+Nothing fails and nothing is pending for 1.0 or 1.1, and none of their
+points below fails a check. Release 2.0 is not signed off, and
+signoff/pending holds its port-arc miss.
 
 Release 1.0:
 * Hold at ff is +0.023 ns (r17, 70e6622), on a scan data input
