@@ -101,9 +101,13 @@ Release run
 -----------
 
 ``signoff run signoff/cluny_ntx_rev2.toml --release --out`` a folder of its
-own, from r27's clone at 921dc30 on r27's results, started at 12:29.
+own, from r27's clone at 921dc30 on r27's results, ran from 12:29 to 13:19
+and ended::
 
-(being filled in as the run ends)
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS cluny_ntx_rev2: 32 passed; not applicable: rebuilt, levels
+
+with the lock and the recorded figures among the 32 and nothing open.
 
 Not done
 --------

@@ -115,19 +115,24 @@ Measurements
   2's final database read **83.1 mW** at tt on the workload (goal at most
   90), against release 1.0's 110.85 mW. The macros' clock pins fall from
   27.7 to 0.59 mW, as r28's budget expected.
-* Port latency: ``make port-latency-check`` against r27's release 1.0
-  (90 s). The port registers' mean clock arrival is within 0.024 ns of 1.0's
-  at every corner, but 39 port arcs at ss and 3 at tt differ by more than
-  0.3 ns, so the check fails. The largest is ifft_carrier_data[34]'s clock
-  to output, 6.427 ns against 5.564 ns at ss; ifft_carrier_data[30] is
-  0.590 ns faster and ifft_sample_data[41]'s setup 0.657 ns larger. These
-  are the ports' own data paths in a new placement, not the clock::
+* Port latency: ``make port-latency-check`` against r27's release 1.0, on
+  the final database after the slew round (141 s). The port registers' mean
+  clock arrival is within 0.019 ns of 1.0's at every corner, but 39 port
+  arcs at ss and 3 at tt differ by more than 0.3 ns, so the check fails.
+  The largest is ifft_carrier_data[34]'s clock to output, 5.569 ns at ss
+  against 1.0's 6.427 ns (0.858 ns earlier, which costs the IFFT hold);
+  ifft_carrier_data[30] is 0.596 ns later and ifft_sample_data[41] needs
+  0.651 ns more setup. These are the ports' own data paths in a new
+  placement, not the clock::
 
-    slow   ss_100C_1v60  clk_core   382  383  374   4.3118   4.2876   -0.0242
-    typ    tt_025C_1v80  clk_core   382  383  374   2.4243   2.4103   -0.0140
-    fast   ff_n40C_1v95  clk_core   382  383  374   1.6135   1.6056   -0.0079
-    slow: worst -0.86370 ns at ifft_carrier_data[34] rising_edge from clk_core cell_fall[0]
+    slow   ss_100C_1v60  clk_core   382  383  374   4.3118   4.2932   -0.0186
+    typ    tt_025C_1v80  clk_core   382  383  374   2.4243   2.4139   -0.0104
+    fast   ff_n40C_1v95  clk_core   382  383  374   1.6135   1.6083   -0.0052
+    slow: worst -0.85814 ns at ifft_carrier_data[34] rising_edge from clk_core cell_fall[0]
     PORT LATENCY CHECK FAIL: slow: 39 port arcs over 0.3 ns or unmatched between the timing models
+
+  The same check before the slew round gave the same counts (largest
+  0.864 ns, arrival within 0.024 ns).
 
 * Macro clock edges: ``make macro-clock-check GATED=1`` on attempt 2's final
   netlist passed. In the workload's gate-level run (73,126 cycles) each of
@@ -148,7 +153,7 @@ macro clock pins                     27.71 mW        0.59 mW
 clock tree (clock power)             15.52 mW        14.88 mW
 registers (sequential)               12.41 mW        12.42 mW
 logic (combinational)                1.22 mW         1.22 mW
-insertion, port registers at ss      4.312 ns        4.288 ns
+insertion, port registers at ss      4.312 ns        4.293 ns
 tree-stage pads, touch-up pads       987, 943        837, 1,137
 clock gates                          4               22
 cells, fill, decap and taps out      71,658          72,081

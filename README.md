@@ -109,9 +109,9 @@ Release 2.0 (run r29):
 * Not signed off. Its full sign-off, its release run and one `make
   signoff-all` of all three releases from an empty folder have not run.
 * 39 port arcs at ss and 3 at tt of its timing model differ from release
-  1.0's by more than 0.3 ns (largest 0.864 ns, ifft_carrier_data[34] clock
+  1.0's by more than 0.3 ns (largest 0.858 ns, ifft_carrier_data[34] clock
   to output), so `make port-latency-check` fails and `make lp-checks` stops
-  there. The port registers' mean clock arrival is within 0.024 ns of 1.0's.
+  there. The port registers' mean clock arrival is within 0.019 ns of 1.0's.
 * The release ECO rounds left four ifft sample input nets 0.06 ns over the
   slew limit, loaded by antenna diodes; the stage's own slew round
   (lp/eco_slew.tcl) was first run on that database by hand.
@@ -125,7 +125,9 @@ empty folder and the locked files beside it, ran release 1.0 and the ECO of
 revision 0x02 from 08:25 to 12:29 (run r27). Both sign-offs compared the lock
 and the recorded figures: SIGNOFF PASS for cluny_ntx (31 checks) and for
 cluny_ntx_rev2 (32 checks), every figure of runs/signoff.csv matched
-exactly. Release 2.0 joined the target after r27 had started.
+exactly. The release run of cluny_ntx_rev2 on r27's results ended SIGNOFF
+PASS with 32 checks and nothing open. Release 2.0 joined the target after
+r27 had started.
 
 ## Layout of the repository
 
