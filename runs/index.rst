@@ -135,6 +135,9 @@ r29     ad97b83     2          global route    +0.238    0.000     +0.045    0  
 r30     ad97b83     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,571 s
                                                                                                     beside other runs
+r31     6095cb4     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 1,498 s
+                                                                                                    beside the sign-off of r29
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,

@@ -161,8 +161,57 @@ cell area                            596,267 um2     599,524 um2
 wire length after routing            2,912,488 um    2,948,094 um
 setup at ss (flow's extraction)      +0.116 ns       +0.117 ns
 hold at ff (flow's extraction)       +0.023 ns       +0.037 ns
-IR drop                              0.35% on VDD    not run
+IR drop                              0.35% on VDD    0.25% on VDD
 ===================================  ==============  ===============
+
+Sign-off of attempt 2
+---------------------
+
+``signoff run signoff/cluny_ntx_lp.toml --record`` in attempt 2's build
+folder, with release 1.0's final database and views of r27 copied beside it,
+ran from 13:08 to 14:00 and ended::
+
+  FAIL  frozen       2 of 4 items passed, 410 s
+        fail pins: 48 changes: clk_ring (was met2 1788.18 0.0 1788.32 0.485, is met2 1744.94 ...
+        fail pin_order: 49 changes: clk_core (was bottom edge after clk_ring, is bottom edge after ring_in_data[11]) ...
+  ERROR faults       10 of 12 items passed, 487 s
+        error slow_sram_clock: the command fails without the fault: Error: clock_skew_check.tcl, 187
+          SRAM clock pin u_carrier/u_delay/delay_bank/macro/clk0 is behind clock gate ...
+        error late_port_arc: the command fails without the fault: ... port-latency-check] Error 1
+  SIGNOFF FAIL cluny_ntx_lp (not signed off): 29 passed; failed: frozen, faults; not applicable: rebuilt, levels, record
+
+Every other check passed: bench, coverage, mutants, gatesim, equivalence,
+the RTL against the netlist, structure, crossings, placement, macros, grid,
+routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical, sdc,
+power, IR drop and the goals, the power goal among them. The three misses:
+
+* The pins of the south edge (ring, clock, reset, scan and test_mode, 48
+  pins) are not where release 1.0 has them. The floorplan stage's
+  place_pins orders the pins inside each side's region by the netlist's
+  connectivity, and release 2.0's scan_enable, which now also reaches the
+  18 gates, moved them. The LEF therefore differs from 1.0's, and 2.0 is no
+  drop-in yet. Pin positions taken from release 1.0's floorplan are the
+  fix; they are not built.
+* The project's clock skew check (``make clock-skew``) stops on an SRAM pin
+  behind a clock gate, so it has no verdict on release 2.0. It must learn
+  to time a gated pin through its gate.
+* The port-arc miss above.
+
+==========================  ==============  ===============
+sign-off figure             1.0 (r27)       2.0 (attempt 2)
+==========================  ==============  ===============
+power_mw                    110.85          83.10
+setup_slack_ns              +0.115          +0.110
+hold_slack_ns               +0.023          +0.031
+clock_latency_ns            4.384           4.422
+clock_skew_ns               0.359           0.365
+port_skew_ns                0.187           0.146
+clock_slew_ps               87.3            84.6
+ir_drop_pct (VDD)           0.351           0.253
+synth_cells                 59,735          59,752
+cell_area_um2               596,267         599,539
+wire_length_um              2,912,489       2,948,143
+==========================  ==============  ===============
 
 Release 1.0's power split is r28's; release 2.0's is the power check's own
 split (macro, clock, sequential, combinational), with the 54.0 mW of the
@@ -176,9 +225,10 @@ before the slew round), as doc/layout.png for release 1.0.
 Not done
 --------
 
-* Release 2.0 is not signed off. The full sign-off of cluny_ntx_lp, its
-  release run and one ``make signoff-all`` of all three releases from an
-  empty folder were not run in this session.
+* Release 2.0 is not signed off (above). Its release run and one ``make
+  signoff-all`` of all three releases from an empty folder were not run.
+  The figures of the failed sign-off were written to the build folder's
+  copy of runs/signoff.csv only, not to the project's.
 * The port arcs miss the 0.3 ns limit (above). Keeping 1.0's port timing
   needs the port registers and port buffers placed as in release 1.0, or a
   port-path ECO against 1.0's arcs; neither is built.

@@ -56,7 +56,7 @@ in runs/signoff.csv. Timing rests on the SRAM's typical-only Liberty with a
 |---|---|---|---|---|---|---|
 | 1.0 | 0x01 | signoff/cluny_ntx.toml | 70e6622 | SIGNOFF PASS, 29 checks, none failed or pending | r17 | bc29139, SIGNOFF PASS, 31 checks, nothing open |
 | 1.1 | 0x02 | signoff/cluny_ntx_rev2.toml | 9659bc3 | SIGNOFF PASS, 30 checks, none failed or pending | r22 | faa2700, SIGNOFF PASS, 32 checks, nothing open |
-| 2.0 (low-power) | 0x02 | signoff/cluny_ntx_lp.toml | - | not signed off: routed, 83.1 mW at tt (goal 90), port arcs and one slew round open | r29 | - |
+| 2.0 (low-power) | 0x02 | signoff/cluny_ntx_lp.toml | ad97b83 (attempt 2) | SIGNOFF FAIL, 29 passed; failed: frozen (south pins moved), faults; 83.1 mW at tt against the goal of 90 | r29 | - |
 
 A release run judges its run's results with `--release` from the release
 commit, which differs only in documents and run records, and also compares
@@ -77,8 +77,8 @@ measurement and budget are in run r28.
 ## Open work
 
 Nothing fails and nothing is pending for 1.0 or 1.1, and none of their
-points below fails a check. Release 2.0 is not signed off, and
-signoff/pending holds its port-arc miss.
+points below fails a check. Release 2.0 is not signed off, and its misses
+stand in signoff/pending.
 
 Release 1.0:
 * Hold at ff is +0.023 ns (r17, 70e6622), on a scan data input
@@ -101,20 +101,26 @@ Release 1.1:
   the search found no proven small patch for them (r22, a88eb6e).
 * repair_antennas crashes (signal 11) on the ECO's database, so the ECO
   places its own diodes (one in r22's thirteenth start).
-* CI took 1,571 s beside the sign-off runs (r30, ad97b83), with the
-  checks of release 2.0's copy and the netlist check added. That is over the
+* CI took 1,498 s beside a sign-off run (r31, 6095cb4) and 1,571 s beside
+  others (r30, ad97b83), with the checks of release 2.0's copy and the
+  netlist check added. That is over the
   requirements' aim of 20 minutes. It took 1,466 s alone at 76b7927 (r26).
 
 Release 2.0 (run r29):
-* Not signed off. Its full sign-off, its release run and one `make
-  signoff-all` of all three releases from an empty folder have not run.
+* Not signed off: its sign-off on attempt 2 passed 29 checks (power 83.1
+  mW, setup +0.110 ns, hold +0.031 ns, IR drop 0.25%, DRC and LVS clean)
+  and failed frozen and faults. The floorplan stage's place_pins moved the
+  48 south-edge pins, so the LEF is not 1.0's, and `make clock-skew` stops
+  on SRAM pins behind clock gates. Its release run and one `make
+  signoff-all` of all three releases have not run.
 * 39 port arcs at ss and 3 at tt of its timing model differ from release
   1.0's by more than 0.3 ns (largest 0.858 ns, ifft_carrier_data[34] clock
   to output), so `make port-latency-check` fails and `make lp-checks` stops
   there. The port registers' mean clock arrival is within 0.019 ns of 1.0's.
 * The release ECO rounds left four ifft sample input nets 0.06 ns over the
-  slew limit, loaded by antenna diodes; the stage's own slew round
-  (lp/eco_slew.tcl) was first run on that database by hand.
+  slew limit, loaded by antenna diodes. The stage's own slew round
+  (lp/eco_slew.tcl) cleared them, run by hand on that database with the
+  recipe's commands; no clean run has used the recipe yet.
 * The shorter clock tree of the plan is not built, and the touch-up adds
   1,137 delay cells.
 
