@@ -132,6 +132,9 @@ r29     1237350     2          global route    +0.153    0.000     +0.037    0  
 r29     ad97b83     2          global route    +0.238    0.000     +0.045    0         not run     release 2.0 attempt 2: gate for
                                                                                                     the first branch buffer, target
                                                                                                     4.614 ns
+r29     a3c11ad     2          sign-off        +0.110    0.000     +0.031    0         0 (deck)    release 2.0 attempt 2 after the
+                                                                                                    slew round: SIGNOFF FAIL, 29
+                                                                                                    passed; 83.1 mW; frozen, faults
 r30     ad97b83     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,571 s
                                                                                                     beside other runs

@@ -71,13 +71,17 @@ Release 2.0 is revision 0x02's function with the clock of every macro port
 gated by its chip select, laid out afresh, to release 1.0's locked limits
 with workload power at most 90 mW (specification, section "Low-power
 implementation (release 2.0)"). Its second attempt reads 83.1 mW against
-1.0's 110.85 mW (run r29, ad97b83; the power check alone), and its
-measurement and budget are in run r28.
+1.0's 110.85 mW (sign-off of run r29's attempt 2, flow at ad97b83 with
+the slew round of a3c11ad), and its measurement and budget are in run r28
+(07d2e7a's results).
 
-## Open work
+## Closed and open
 
-Nothing fails and nothing is pending for 1.0 or 1.1, and none of their
-points below fails a check. Release 2.0 is not signed off, and its misses
+Closed: releases 1.0 and 1.1, signed off (r17, r22), rebuilt from an empty
+folder by one `make signoff-all` with every recorded figure matched (r27,
+921dc30), and 1.1's release run passed again on that rebuild (r27). Nothing
+fails and nothing is pending for 1.0 or 1.1, and none of their points below
+fails a check. Release 2.0 is open: it is not signed off, and its misses
 stand in signoff/pending.
 
 Release 1.0:
@@ -106,23 +110,24 @@ Release 1.1:
   netlist check added. That is over the
   requirements' aim of 20 minutes. It took 1,466 s alone at 76b7927 (r26).
 
-Release 2.0 (run r29):
-* Not signed off: its sign-off on attempt 2 passed 29 checks (power 83.1
-  mW, setup +0.110 ns, hold +0.031 ns, IR drop 0.25%, DRC and LVS clean)
-  and failed frozen and faults. The floorplan stage's place_pins moved the
+Release 2.0 (run r29, attempt 2: flow at ad97b83, slew round of a3c11ad):
+* Not signed off: its sign-off passed 29 checks (power 83.1 mW, setup
+  +0.110 ns, hold +0.031 ns, IR drop 0.25%, DRC and LVS clean) and failed
+  frozen and faults. The floorplan stage's place_pins moved the
   48 south-edge pins, so the LEF is not 1.0's, and `make clock-skew` stops
   on SRAM pins behind clock gates. Its release run and one `make
   signoff-all` of all three releases have not run.
 * 39 port arcs at ss and 3 at tt of its timing model differ from release
   1.0's by more than 0.3 ns (largest 0.858 ns, ifft_carrier_data[34] clock
-  to output), so `make port-latency-check` fails and `make lp-checks` stops
-  there. The port registers' mean clock arrival is within 0.019 ns of 1.0's.
+  to output; r29 against r27), so `make port-latency-check` fails and `make
+  lp-checks` stops there. The port registers' mean clock arrival is within
+  0.019 ns of 1.0's.
 * The release ECO rounds left four ifft sample input nets 0.06 ns over the
   slew limit, loaded by antenna diodes. The stage's own slew round
   (lp/eco_slew.tcl) cleared them, run by hand on that database with the
   recipe's commands; no clean run has used the recipe yet.
 * The shorter clock tree of the plan is not built, and the touch-up adds
-  1,137 delay cells.
+  1,137 delay cells (r29, ad97b83).
 
 ## Clean rebuild
 
