@@ -141,6 +141,8 @@ r30     ad97b83     2          placement       +1.221    0.000     +0.082    not
 r31     6095cb4     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,498 s
                                                                                                     beside the sign-off of r29
+r32     07929f8     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 1,359 s
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,

@@ -105,9 +105,9 @@ Release 1.1:
   the search found no proven small patch for them (r22, a88eb6e).
 * repair_antennas crashes (signal 11) on the ECO's database, so the ECO
   places its own diodes (one in r22's thirteenth start).
-* CI took 1,498 s beside a sign-off run (r31, 6095cb4) and 1,571 s beside
-  others (r30, ad97b83), with the checks of release 2.0's copy and the
-  netlist check added. That is over the
+* CI took 1,359 s alone (r32, 07929f8), 1,498 s beside a sign-off run
+  (r31, 6095cb4) and 1,571 s beside others (r30, ad97b83), with the checks
+  of release 2.0's copy and the netlist check added. That is over the
   requirements' aim of 20 minutes. It took 1,466 s alone at 76b7927 (r26).
 
 Release 2.0 (run r29, attempt 2: flow at ad97b83, slew round of a3c11ad):
