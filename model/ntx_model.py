@@ -289,7 +289,7 @@ class Registers:
         if address == NOTCH_COUNT:
             return self.notch_count_code
         if address == INFO:
-            return 0x0100 | self.mac_units
+            return 0x0200 | self.mac_units
         if GAIN_BASE <= address < GAIN_BASE + 8:
             return self.gains[address - GAIN_BASE]
         if NOTCH_BASE <= address < NOTCH_BASE + MAX_NOTCHES:

@@ -164,7 +164,7 @@ registers.write(model.DEPTH, 9)
 check("refused while enabled", (registers.depth, registers.flags), (1, model.STATUS_REFUSED))
 registers.write(model.STATUS, model.STATUS_REFUSED)
 check("refused flag cleared", registers.flags, 0)
-check("INFO", registers.read(model.INFO), 0x0103)
+check("INFO", registers.read(model.INFO), 0x0203)
 check("frames outstanding saturate high", model.frames_outstanding(["carrier"] * 17), 15)
 check("frames outstanding saturate low", model.frames_outstanding(["afe", "carrier"]), 1)
 

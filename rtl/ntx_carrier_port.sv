@@ -98,6 +98,8 @@ module ntx_carrier_port (
     end
   end
 
-  assign idle = !ifft_carrier_valid;
+  // The last beat of a frame is counted as outstanding one cycle after it is
+  // taken, so the port stays busy through frame_sent.
+  assign idle = !ifft_carrier_valid && !frame_sent;
 
 endmodule

@@ -55,7 +55,7 @@ module ntx_registers #(
   localparam logic [3:0] STATUS_REFUSED = 4'd4;
   localparam logic [3:0] STATUS_BAD_ADDRESS = 4'd6;
 
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
   localparam logic [31:0] COEF_BITS = 32'h00ff_ffff;  // imaginary and real parts
 
   localparam int NOTCHES = 32;

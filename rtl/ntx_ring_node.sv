@@ -1,4 +1,4 @@
-// Register ring node: fixed-latency flit forwarding and in-place answers for node 9.
+// Register ring node: fixed-latency flit forwarding and in-place answers for node 10.
 module ntx_ring_node (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,7 +24,7 @@ module ntx_ring_node (
   localparam int LATENCY = 16;
   localparam int LAST = LATENCY - 1;  // last stage before the output register
   localparam int HEADER = 4;          // stage of the header while the packet is decoded
-  localparam logic [3:0] NODE_NUMBER = 4'd9;
+  localparam logic [3:0] NODE_NUMBER = 4'd10;
 
   localparam logic [3:0] COMMAND_READ = 4'd1;
   localparam logic [3:0] COMMAND_WRITE = 4'd2;
@@ -71,6 +71,7 @@ module ntx_ring_node (
   logic       command_known;
   logic       handshake_busy;
   logic       accept;
+  logic       request_start;  // accepted in the previous cycle
   logic [3:0] decode_status;
   logic [15:0] decoded_header;
 
@@ -86,7 +87,7 @@ module ntx_ring_node (
                   && line_data[HEADER][7:4] == STATUS_NONE;
 
   assign command_known = header_command == COMMAND_READ || header_command == COMMAND_WRITE;
-  assign handshake_busy = ring_request || acknowledge_seen;
+  assign handshake_busy = ring_request || request_start || acknowledge_seen;
   assign accept = addressed && command_known && alive_seen && !handshake_busy;
 
   always_comb begin
@@ -166,9 +167,13 @@ module ntx_ring_node (
 
   // HANDSHAKE CONTROL
   // Cleared synchronously from the sampled reset, never asynchronously,
-  // because these flops steer the unreset held request registers.
+  // because these flops steer the unreset held request registers. The request
+  // rises one cycle after the packet is accepted, once the sampled reset
+  // covers the edge of its last flit, so a packet completed by a flit that
+  // arrived under rst_ring_n is cleared before it reaches the core.
   always_ff @(posedge clk) begin
     if (clear) begin
+      request_start <= 1'b0;
       ring_request <= 1'b0;
       accept_slot <= 1'b0;
       exit_slot <= 1'b0;
@@ -176,7 +181,9 @@ module ntx_ring_node (
       slot_answered <= 2'b00;
       slot_lost <= 2'b00;
     end else begin
-      if (accept) begin
+      request_start <= accept;
+
+      if (request_start) begin
         ring_request <= 1'b1;
       end else if (answer_taken || request_abandoned) begin
         ring_request <= 1'b0;

@@ -3,7 +3,7 @@
 module cluny_ntx_tb;
 
   // RING PROTOCOL
-  localparam logic [3:0] NODE = 4'd9;
+  localparam logic [3:0] NODE = 4'd10;
   localparam logic [3:0] CMD_READ = 4'd1;
   localparam logic [3:0] CMD_WRITE = 4'd2;
   localparam logic [3:0] ST_OK = 4'd1;
@@ -1374,7 +1374,7 @@ module cluny_ntx_tb;
     reg_write(REG_CTRL, 32'hffff_fffe);
     reg_expect(REG_CTRL, 32'h0, "CTRL after writing ones to unused bits");
     reg_read(REG_INFO, value);
-    if (value[31:16] != 0 || value[15:8] != 8'h01 || value[7:4] != 0 || value[3:0] != mac_units)
+    if (value[31:16] != 0 || value[15:8] != 8'h02 || value[7:4] != 0 || value[3:0] != mac_units)
       fail($sformatf("INFO reads %h", value));
 
     // Refused configuration while enabled
@@ -1776,7 +1776,7 @@ module cluny_ntx_tb;
     check_reset_values("reset in test mode");
     test_mode = 1'b0;
     ring_wait_edges(4);
-    reg_expect(REG_INFO, 32'h0100 | mac_units, "INFO after test mode");
+    reg_expect(REG_INFO, 32'h0200 | mac_units, "INFO after test mode");
   endtask
 
   // MAIN SEQUENCE
