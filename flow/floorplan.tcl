@@ -138,30 +138,33 @@ foreach row {north south} {
 }
 
 # PINS
-# Mapper west and AFE east, both level with the spine. IFFT north above
-# column 4, carriers in its west half and samples in its east half. Ring,
-# test, clocks and resets south below column 4, beside their port registers.
-set spine_y0 [expr {$south_y + $macro_height}]
-set spine_y1 $north_y
-set column4_x0 [dict get $column_x 4]
-set column4_x1 [expr {$column4_x0 + $macro_width}]
-set column4_middle [expr {($column4_x0 + $column4_x1) / 2}]
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
-  return $names
+# Every signal pin stands where release 1.0 put it, so that the LEF stays a
+# drop-in. Those positions came from place_pins under this plan: mapper west
+# and AFE east, both level with the spine, IFFT north above column 4 with
+# carriers in its west half and samples in its east half, and ring, test,
+# clocks and resets south below column 4, beside their port registers.
+# place_pins orders the pins within each region by connectivity, so a changed
+# netlist moves them.
+set positions [open flow/pin_positions.txt]
+set placed_pins {}
+while {[gets $positions line] >= 0} {
+  if {[string match "#*" $line]} continue
+  lassign $line name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "$name in flow/pin_positions.txt is not a port" }
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $bpin setPlacementStatus PLACED
+  lappend placed_pins $name
 }
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $spine_y0 $spine_y1] \
-  -pin_names [port_names {map_*}]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" $spine_y0 $spine_y1] \
-  -pin_names [port_names {afe_*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $column4_x0 $column4_middle] \
-  -pin_names [port_names {ifft_carrier_*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $column4_middle $column4_x1] \
-  -pin_names [port_names {ifft_sample_*}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $column4_x0 $column4_x1] \
-  -pin_names [port_names {ring_* scan_* test_mode clk_core clk_ring rst_core_n rst_ring_n}]
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+close $positions
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $placed_pins} { error "[$bterm getName] has no position in flow/pin_positions.txt" }
+}
+puts "[llength $placed_pins] pins placed at their release 1.0 positions"
 
 # TAPS
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1

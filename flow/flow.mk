@@ -23,7 +23,7 @@ $(SYNTH_RESULTS)/1_synth.odb: $(RTL) flow/config.mk constraints/func.sdc $(BUILD
 
 # FLOORPLAN, POWER GRID AND SCAN REPLACEMENT
 floorplan: $(BUILD)/floorplan/scan.odb
-$(BUILD)/floorplan/floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb flow/floorplan.tcl $(FLOW_SCRIPTS) constraints/func.sdc
+$(BUILD)/floorplan/floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb flow/floorplan.tcl flow/pin_positions.txt $(FLOW_SCRIPTS) constraints/func.sdc
 	mkdir -p $(BUILD)/floorplan
 	BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/floorplan/floorplan.log flow/floorplan.tcl
 $(BUILD)/floorplan/pdn.odb: $(BUILD)/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)

@@ -1,4 +1,4 @@
-# Usage: DATABASE=build/final/final.odb PINS=build/views/cluny_ntx.pins openroad -exit scripts/pin_order_check.tcl
+# Usage: DATABASE=build/final/final.odb PINS=build/views/cluny_ntx.pins [POSITIONS=flow/pin_positions.txt] openroad -exit scripts/pin_order_check.tcl
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/final/final.odb"}]
 set pins [expr {[info exists ::env(PINS)] ? $::env(PINS) : "build/views/cluny_ntx.pins"}]
 set failures 0
@@ -114,6 +114,41 @@ foreach name [dict keys $placed] {
   if {![dict exists $listed $name]} { fail "$name is placed but not listed" }
 }
 
+# RELEASED POSITIONS
+# Every signal pin must keep its layer and shape from release 1.0.
+set released_file [expr {[info exists ::env(POSITIONS)] ? $::env(POSITIONS) : "flow/pin_positions.txt"}]
+if {![file isfile $released_file]} {
+  fail "$released_file not found"
+} else {
+  set stream [open $released_file]
+  set released 0
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line]} continue
+    if {[llength $line] != 6} {
+      fail "unparsed line in $released_file: $line"
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    incr released
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "$name of $released_file is no pin of the layout"
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set shape [list [[$box getTechLayer] getName] \
+      [format %.3f [expr {[$box xMin] / $dbu}]] [format %.3f [expr {[$box yMin] / $dbu}]] \
+      [format %.3f [expr {[$box xMax] / $dbu}]] [format %.3f [expr {[$box yMax] / $dbu}]]]
+    if {$shape ne [list $layer $x0 $y0 $x1 $y1]} {
+      fail "$name is at $shape, released at [list $layer $x0 $y0 $x1 $y1]"
+    }
+  }
+  close $stream
+  if {$released != [dict size $placed]} {
+    fail "$released_file lists $released pins, the layout has [dict size $placed]"
+  }
+}
+
 if {$failures} {
   puts "PIN ORDER CHECK FAIL: $failures failure(s) in $pins"
   exit 1
@@ -122,4 +157,4 @@ set counts {}
 foreach side {N E S W} {
   lappend counts "$side [llength [lsearch -all [dict values $listed] $side]]"
 }
-puts "PIN ORDER CHECK PASS: [dict size $listed] pins ([join $counts {, }]) as placed and as planned"
+puts "PIN ORDER CHECK PASS: [dict size $listed] pins ([join $counts {, }]) as placed, as planned and at their release 1.0 positions"
