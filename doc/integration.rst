@@ -76,13 +76,14 @@ Register ring
 The block answers node number 9 in revision 0x01 (release 1.0) and 10 in
 revision 0x02 (release 1.1). INFO[15:8] reads the revision. It forwards every
 flit, its own packets and those of other nodes, after exactly 16 clk_ring cycles. It handles one request
-at a time. In simulation at the nominal clock ratio the next request is
-accepted 6 ring cycles after the previous header, or 7 after a table read, and
-an earlier one is answered BUSY. Back-to-back packets to this node are therefore
-answered OK and BUSY in turn. A master that spaces its requests to this node by
-16 ring cycles, as our testbench does, never sees BUSY. An answer of BUSY,
-TIMEOUT or RESET means that the request was not performed (TIMEOUT only around
-a core reset, when it may have been), so the master can send it again.
+at a time. A request that reaches it before the previous handshake has ended
+is answered BUSY, and the length of the handshake in simulation is given in the
+cluny-ntx interface, section "Where requests meet". Back-to-back packets to this
+node are answered OK and BUSY in turn. A master that spaces its requests to
+this node by 16 ring cycles, as our testbench does, never sees BUSY. An answer
+of BUSY, TIMEOUT or RESET means that the request was not performed (TIMEOUT
+only around a core reset, when it may have been), so the master can send it
+again.
 
 Software
 --------
@@ -96,9 +97,9 @@ Software
   the frame to have come back from the IFFT and left for the AFE.
 * Keep the notch rules of the cluny-ntx specification for the MAC_UNITS that INFO
   reports (2 in this block), the cyclic spacing and the depth rule included.
-* Set ROLLOFF to at most 248 beats and RAMP_STEP to round(65536 / (4R)). The
-  IFFT must give every extended symbol a guard of at least R beats, and send
-  exactly 2048 + G beats for it.
+* Set ROLLOFF to at most 248 beats, and RAMP_STEP by the formula in the
+  cluny-ntx specification, section "Ramp". The IFFT must give every extended
+  symbol a guard of at least R beats, and send exactly 2048 + G beats for it.
 * The STATUS flags are sticky. Clear them by writing 1.
 
 Power

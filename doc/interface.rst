@@ -215,8 +215,8 @@ Where requests meet
        its header reaches the node before the first handshake has ended, and is
        performed otherwise. Requests are performed in ring order, one at a time.
        In simulation the handshake ends 6 ring cycles after the first header, or
-       7 after a table read. A packet of another node between them changes
-       nothing.
+       6 to 7 after a table read, depending on the phase between the clocks. A
+       packet of another node between them changes nothing.
    * - a request with an unknown command
      - BAD_COMMAND, also while the node is busy or sees the core in reset.
    * - one word of a streaming bank read and written at one edge
@@ -229,12 +229,16 @@ Where requests meet
        every flit that arrives while rst_ring_n is low, those of other nodes
        included. The held command, address and data stay as they were.
    * - rst_core_n during a transfer
-     - A request whose answer has not left the node when the node sees the core
-       in reset is answered TIMEOUT. It may have been performed, and a table
-       write that was performed stays in the table. A request whose header the
-       node decodes while it sees the core in reset is answered RESET and not
-       performed. In simulation a header sampled more than about 1.5 ring
-       cycles before rst_core_n fell was answered TIMEOUT and a later one RESET.
+     - A request whose header the node decodes while it sees the core in reset
+       is answered RESET and not performed. Any other request is answered
+       TIMEOUT where no answer has arrived, or where the node sees the core in
+       reset at least two ring cycles before its header leaves, and keeps the
+       core's answer otherwise. A request answered TIMEOUT may have been
+       performed, and a table write that was performed stays in the table. In
+       simulation a header sampled more than about 1.5 ring cycles before
+       rst_core_n fell was answered TIMEOUT and a later one RESET. TIMEOUT held
+       for a core reset falling up to about 11 ring cycles after the header,
+       and a later one left the core's answer.
    * - access at the end of rst_ring_n
      - Flits sampled at the first two rising edges of clk_ring after rst_ring_n
        rises are dropped and not forwarded. From the third edge on, flits are
@@ -242,5 +246,6 @@ Where requests meet
        while the core lowers an acknowledge from before the reset.
    * - access at the end of rst_core_n
      - A request whose header the node samples after rst_core_n rises is
-       performed normally. In simulation a header sampled in the last ring cycle
-       of the reset was performed too, so a test must accept OK or RESET there.
+       performed normally. In simulation a header sampled in the last two ring
+       cycles of the reset was performed too, so a test must accept OK or RESET
+       there.

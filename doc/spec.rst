@@ -57,9 +57,10 @@ Every symbol that leaves the block is therefore exactly 2,048 beats long, and
 the symbol counters of the mask, delay, engine and insert units never disagree.
 
 Pad beats are internal beats with map_ready low. They pass through every stage
-as carriers with every mask bit clear, so they are zero at the IFFT port,
-including the carriers at notch edges (the engine treats their neighbors as
-zero).
+as carriers with every mask bit clear, so they are zero at the IFFT port. A
+notch edge in a pad beat still carries its z, formed with the pad carriers as
+zero neighbors. After a beat with an early ``map_first``, at most two more beats
+are taken before map_ready falls for the pad.
 
 Mask and gain
 ~~~~~~~~~~~~~
@@ -152,8 +153,9 @@ refused               a configuration access while enabled or not idle          
 ====================  ==========================================================  ====================================================
 
 The overrun check compares carrier positions, so stalls never change it. The
-first notch of the first symbol of a frame has no predecessor. Every flag is
-sticky and is cleared by writing 1 to it.
+first notch of the first symbol of a frame has no predecessor. An overrun
+notch's result is its zero, stored when the notch starts. Every flag is sticky
+and is cleared by writing 1 to it.
 
 A notch whose depth rule holds is never late. Back-pressure only ever makes a
 result earlier relative to the stream, so a late result is seen only with the
@@ -199,7 +201,8 @@ Sample ``t`` of a ramp (``t = 4j + l`` for beat ``j`` of the ramp, lane ``l``,
     w(t)     = W[phase(t) >> 8]
     W[i]     = round(4096 * sin^2(pi * (i + 0.5) / 512)),  i = 0 .. 255
 
-Software sets ``RAMP_STEP = round(65536 / (4R))``. W is symmetric
+Software sets ``RAMP_STEP = floor(65536 / (4R))``, so that ``4R * RAMP_STEP``
+never exceeds 65536 and the phase does not wrap within a ramp. W is symmetric
 (``W[255 - i] = 4096 - W[i]``) and lies in 0..4096.
 
 Overlap-add
@@ -241,10 +244,15 @@ Frames outstanding and idle
 A frame can be inside the IFFT while both of the block's paths are empty. The
 block counts frames outstanding, up at each accepted ``ifft_carrier_last`` and
 down at each accepted ``afe_last``, saturating at 0 and 15. Both in one cycle
-leave the count unchanged. STATUS reports idle when the count is zero, the
-carrier path holds no beat (the held first beat of a next frame aside), no
-drain or pad is in progress, and the window path holds no sample and no stored
-tail awaiting a head.
+leave the count unchanged. At most 15 frames may be outstanding. STATUS reports
+idle when the count is zero, the carrier path holds no beat (the held first
+beat of a next frame aside), no drain or pad is in progress, and the window
+path holds no sample and no stored tail awaiting a head. The carrier path stays
+busy until its frame's last beat is counted as outstanding.
+
+With no frame outstanding, idle can be 1 between the symbols of a sample frame
+and in a pause of the IFFT inside a symbol, and configuration written then
+leaves the output of the rest of that frame unspecified.
 
 Configuration
 -------------
@@ -287,9 +295,12 @@ in about 4 core cycles and a table access in about 6. The handshake ends when
 the ring side sees the acknowledge fall, and the next request is accepted from
 then on (cluny-ntx interface, where requests meet).
 
-Once the ring side sees the core in reset it drops its request, and the answer
-is TIMEOUT even where an acknowledge had already arrived, because that
-acknowledge can belong to a table write that the reset cancelled.
+Once the ring side sees the core in reset it drops its request. The answer is
+TIMEOUT where the node sees the core in reset at least two ring cycles before
+the header leaves, even where an acknowledge had already arrived, because that
+acknowledge can belong to a table write that the reset cancelled. Where the
+reset is seen later, an answer that has arrived stands, because its access was
+performed and acknowledged well before the reset.
 
 Resets
 ------
