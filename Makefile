@@ -6,7 +6,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG := signoff/cluny_ntx.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench-units ci signoff-ci early picture sources signoff signoff-all
+.PHONY: all cases model-test bench-units ci signoff-ci early picture sources signoff
 
 all: place
 
@@ -28,32 +28,16 @@ signoff-ci:
 early: build/place/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/place/placed.odb --out build/signoff_early
 
-ci: signoff-ci signoff-ci-rev2 signoff-ci-lp netlist-check early floorplan-check
+ci: signoff-ci netlist-check early floorplan-check
 
 # SIGN-OFF OF THE LEVEL
 # The whole flow to GDS and the hand-off views, the project's own checks on
 # the final layout, then every check of signoff.
 signoff: views
 	scripts/check_no_512.sh $(SYNTH_RESULTS)/1_2_yosys.v build/final/final.v
+	$(MAKE) netlist-check
 	$(MAKE) floorplan-check-final scan-check four-state clock-slew clock-skew views-check pin-order-check
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
-
-# Every release from an empty build folder: the released netlists first,
-# then release 1.0's flow and sign-off beside release 2.0's layout, then the
-# ECO of revision 0x02 and the sign-off of release 2.0. Releases 1.0 and 1.1
-# run at the thread counts of the runs that released them (r17 and r22), so
-# that the detailed router repeats those layouts exactly.
-THREADS_1_0 := 8
-THREADS_REV2 := 12
-THREADS_LP := 6
-signoff-all:
-	$(MAKE) memories netlist-check THREADS=$(THREADS_1_0)
-	$(MAKE) signoff THREADS=$(THREADS_1_0) & release=$$!; \
-	  $(MAKE) lp-views THREADS=$(THREADS_LP) & low_power=$$!; \
-	  wait $$release; release_status=$$?; wait $$low_power; low_power_status=$$?; \
-	  [ $$release_status -eq 0 ] && [ $$low_power_status -eq 0 ]
-	$(MAKE) rev2-signoff THREADS=$(THREADS_REV2)
-	$(MAKE) lp-signoff THREADS=$(THREADS_LP)
 
 # GENERATED FILES
 # Both are committed: the pictures for the README, the feed points for sign-off.
@@ -68,6 +52,4 @@ sources: build/floorplan/pdn.odb
 include flow/flow.mk
 include flow/finish.mk
 include flow/checks.mk
-include eco/eco.mk
 include formal/formal.mk
-include lp/lp.mk

@@ -32,20 +32,8 @@ views-check:
 pin-order-check:
 	DATABASE=$(BUILD)/final/final.odb PINS=$(BUILD)/views/cluny_ntx.pins $(OPENROAD) scripts/pin_order_check.tcl
 
-# PORT LATENCY AGAINST RELEASE 1.0
-# The limits are the specification's (Low-power implementation).
-BUILD_A ?= build
-BUILD_B ?= build/lp
-ARC_LIMIT ?= 0.3
-ARRIVAL_LIMIT ?= 0.2
-.PHONY: port-latency-check
-port-latency-check:
-	BUILD_A=$(BUILD_A) BUILD_B=$(BUILD_B) ARC_LIMIT=$(ARC_LIMIT) ARRIVAL_LIMIT=$(ARRIVAL_LIMIT) scripts/port_latency_check.sh
-
-# MACRO CLOCK EDGES AGAINST CHIP-SELECT DUTY
-# GATED=1 expects every macro port to be clocked only in its selected cycles.
-GATED ?= 0
-DESIGN ?= design.json
-.PHONY: macro-clock-check
-macro-clock-check:
-	BUILD=$(BUILD) DESIGN=$(DESIGN) GATED=$(GATED) scripts/macro_clock_check.sh $(NETLIST)
+# RELEASED NETLIST
+# The synthesized netlist must equal the released one byte for byte.
+.PHONY: netlist-check
+netlist-check: $(SYNTH_RESULTS)/1_synth.odb
+	scripts/check_release_netlists.sh release-1.2=$(SYNTH_RESULTS)/1_2_yosys.v

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/check_release_netlists.sh [--write] NAME=NETLIST ...   (names as in flow/release_netlists.txt)
+# Usage: [SOURCE="..."] scripts/check_release_netlists.sh [--write] NAME=NETLIST ...   (names as in flow/release_netlists.txt)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,6 +26,7 @@ normalized_sum() {
 if [ "$write" -eq 1 ]; then
   {
     echo "# Written by scripts/check_release_netlists.sh --write from the synthesized netlists of a release build."
+    [ -z "${SOURCE:-}" ] || echo "# Sums of $SOURCE."
     for argument in "$@"; do
       netlist=${argument#*=}
       [ -s "$netlist" ] || fail "$netlist missing or empty"
