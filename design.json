@@ -50,6 +50,7 @@
       "+test=errors",
       "+test=ring",
       "+test=idle",
+      "+test=last_beat",
       "+test=resets +seed=4"
     ]
   },

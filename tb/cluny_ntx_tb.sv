@@ -370,6 +370,7 @@ module cluny_ntx_tb;
   int carrier_held_cycles = 0;
   int carrier_single_drops = 0;
   logic [1:0] carrier_ready_history = '0;
+  int carrier_hold_index = MAX_BEATS;           // the beat with this index and later ones wait for ready
 
   always @(posedge clk_core) begin
     logic [49:0] expected;
@@ -426,6 +427,8 @@ module cluny_ntx_tb;
       end else begin
         ifft_carrier_ready <= 1'b1;
       end
+      if (carrier_index >= carrier_hold_index)
+        ifft_carrier_ready <= 1'b0;
     end
   end
 
@@ -1590,6 +1593,111 @@ module cluny_ntx_tb;
     check_end_status(case_flags);
   endtask
 
+  // LAST CARRIER BEAT
+  // Enable is cleared during a frame and the IFFT holds its last carrier beat
+  // while the rest of the block is empty. The IFFT takes the beat a set number
+  // of clk_core edges after the header of a register read is driven, and the
+  // sample side waits until the read is answered.
+  localparam int RELEASE_FIRST = 15;            // clk_core edges from the header to the earliest release
+  localparam int RELEASE_STEPS = 18;
+
+  task automatic last_beat_trial(input logic [15:0] address, input int delay, output logic [3:0] status,
+                                 output logic [31:0] value, output int distance);
+    int id;
+    int header_cycle;
+    reg_write(REG_CTRL, 32'h1);
+    carrier_hold_index = carrier_count - 1;
+    start_traffic(0);
+    sample_hold_frame = 0;
+    while (map_index < 600)
+      @(posedge clk_core);
+    reg_write(REG_CTRL, 32'h0);
+    while (!(carrier_index == carrier_count - 1 && ifft_carrier_valid === 1'b1 && ifft_carrier_last === 1'b1))
+      @(posedge clk_core);
+
+    id = job_requested + 1;
+    fork
+      ring_access(CMD_READ, address, 32'h0, status, value);
+      begin
+        wait (job_driven == id);
+        header_cycle = core_cycle;
+        repeat (delay)
+          @(posedge clk_core);
+        #(1.0);
+        carrier_hold_index = MAX_BEATS;
+      end
+    join
+    distance = carrier_accept_cycle[carrier_count - 1] - header_cycle;
+
+    sample_hold_frame = 1 << 30;
+    wait_traffic("frame after its held last beat");
+    reg_write(REG_STATUS, 32'h10);
+    reg_expect(REG_STATUS, case_flags | 32'h1, "STATUS after the frame with the held last beat");
+  endtask
+
+  // A STATUS read must show idle 0 from the held beat to afe_last, and a
+  // GAIN[0] read must be refused. The count rises one edge after the beat is
+  // taken, so the earliest release whose STATUS read still sees count 0 puts
+  // the read at that edge. Both reads take the same path through the
+  // handshake, so the GAIN[0] read of that release lands there too.
+  task automatic run_last_beat();
+    string kind_names [2] = '{"STATUS", "GAIN[0]"};
+    logic [15:0] kind_addresses [2] = '{REG_STATUS, REG_GAIN};
+    int distances [2][$];
+    int counted_latest;                          // latest release whose read saw the frame counted
+    int held_earliest;                           // earliest release whose read did not
+    int hits;
+    logic [3:0] status;
+    logic [31:0] value;
+    int distance;
+
+    load_case("idle");
+    if (case_frames != 1)
+      fatal($sformatf("case %s must hold one frame", case_name));
+    configure_case();
+
+    counted_latest = -1000;
+    held_earliest = 1000;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int step = 0; step < RELEASE_STEPS; step++) begin
+        last_beat_trial(kind_addresses[kind], RELEASE_FIRST + step, status, value, distance);
+        distances[kind].push_back(distance);
+        if (kind == 1) begin
+          if (status != ST_REFUSED)
+            fail($sformatf("GAIN[0] read, last beat taken %0d edges after its header: answered %s, expected REFUSED",
+                           distance, status_name(status)));
+        end else if (status != ST_OK) begin
+          fail($sformatf("STATUS read, last beat taken %0d edges after its header: answered %s", distance,
+                         status_name(status)));
+        end else begin
+          if (value[0] !== 1'b0 || value[11:8] > 4'd1)
+            fail($sformatf("STATUS read, last beat taken %0d edges after its header: %h, expected idle 0, count 0 or 1",
+                           distance, value));
+          if (value[11:8] == 4'd1 && distance > counted_latest)
+            counted_latest = distance;
+          if (value[11:8] == 4'd0 && distance < held_earliest)
+            held_earliest = distance;
+        end
+      end
+    end
+
+    if (held_earliest != counted_latest + 1)
+      fail($sformatf("the releases do not cross the STATUS read (counted up to %0d, not counted from %0d)",
+                     counted_latest, held_earliest));
+    for (int kind = 0; kind < 2; kind++) begin
+      hits = 0;
+      foreach (distances[kind][i])
+        if (distances[kind][i] == held_earliest)
+          hits++;
+      $display("last beat: %0d %s reads, beat taken %0d to %0d edges after the header, %0d at %0d, one before the read",
+               distances[kind].size(), kind_names[kind], distances[kind][0], distances[kind][$], hits, held_earliest);
+      if (hits == 0)
+        fail($sformatf("no %s read met the edge after the last beat was taken", kind_names[kind]));
+    end
+    reg_expect(REG_GAIN, 32'd64, "GAIN[0] after the refused reads");
+    check_end_status(case_flags);
+  endtask
+
   // A case runs with stalls and one reset hits it at a random moment. A ring
   // read is sampled in the first clk_ring cycle after the reset ends.
   task automatic reset_in_traffic(input bit core, input bit ring, input string what);
@@ -1713,6 +1821,58 @@ module cluny_ntx_tb;
     reg_write(REG_CTRL, 32'h0);
   endtask
 
+  // A ring reset falls between the clk_ring edges that sample flits 2 and 3 of
+  // a MASK write, so flit 3 arrives under rst_ring_n and the write must not be
+  // performed. As controls, the first point drops the reset before flit 2 and
+  // the last after flit 3, where the write may be performed.
+  task automatic ring_reset_last_flit_sweep();
+    real fall_times [10] = '{-30.0, 1.0, 7.3, 13.9, 20.6, 27.2, 33.8, 40.4, 48.0, 70.0};  // ns after flit 2 is sampled
+    logic [16:0] flits [$];
+    logic [15:0] header;
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [3:0] status;
+    logic [3:0] first_status;
+    int start;
+    int dropped;
+    string what;
+    dropped = 0;
+    foreach (fall_times[i]) begin
+      if (fall_times[i] < 0.0)
+        what = $sformatf("rst_ring_n %0.1f ns before flit 2 of a MASK write", -fall_times[i]);
+      else
+        what = $sformatf("rst_ring_n %0.1f ns after flit 2 of a MASK write", fall_times[i]);
+      address = REG_MASK + 16'(480 + i);
+      old_value = random_below(32'hffff_ffff);
+      new_value = old_value ^ 32'h5a5a_0000 ^ 32'(i + 1);
+      reg_write(address, old_value);
+      flits.delete();
+      header = request_header(NODE, CMD_WRITE, 4'd0);
+      packet_flits(header, address, new_value, flits);
+      send_with_reset(flits, 100.0 + fall_times[i], 0, 1, start);
+      first_cycle_read(address, 1, what, first_status, value);
+      ring_answer(start, header, status, data);
+      if (status != ST_LOST)
+        fail($sformatf("%s: the write was answered %s, expected no answer", what, status_name(status)));
+      if (fall_times[i] > 50.0) begin
+        if (value !== old_value && value !== new_value)
+          fail($sformatf("%s: MASK %h reads %h, neither old %h nor new %h", what, address, value, old_value,
+                         new_value));
+      end else if (value !== old_value) begin
+        fail($sformatf("%s: MASK %h reads %h, expected the old %h (written %h)", what, address, value, old_value,
+                       new_value));
+      end else begin
+        dropped++;
+      end
+      if (fall_times[i] > 50.0)
+        $display("rst_ring_n after flit 3: the write %s", (value === new_value) ? "was performed" : "was dropped");
+    end
+    $display("rst_ring_n before flit 3: %0d of %0d writes dropped", dropped, $size(fall_times) - 1);
+  endtask
+
   task automatic run_resets();
     string kind_names [3] = '{"rst_ring_n", "rst_core_n", "both resets"};
     logic [16:0] flits [$];
@@ -1763,6 +1923,7 @@ module cluny_ntx_tb;
     for (int kind = 0; kind < 3; kind++)
       reset_sweep(kind != 0, kind != 1, {kind_names[kind], " in a handshake"});
     ring_reset_enable_sweep();
+    ring_reset_last_flit_sweep();
     reg_expect(REG_STATUS, 32'h1, "STATUS after the sweeps");
 
     // Both resets with the synchronizers bypassed
@@ -1811,7 +1972,7 @@ module cluny_ntx_tb;
       watchdog_ns = 2.0e6;
     else if (test_name == "idle")
       watchdog_ns = 4.0e6;
-    else if (test_name == "depth" || test_name == "rolloff")
+    else if (test_name == "depth" || test_name == "rolloff" || test_name == "last_beat")
       watchdog_ns = 5.0e6;
     else if (test_name == "ring")
       watchdog_ns = 6.0e6;
@@ -1847,6 +2008,8 @@ module cluny_ntx_tb;
       run_ring();
     else if (test_name == "idle")
       run_idle();
+    else if (test_name == "last_beat")
+      run_last_beat();
     else if (test_name == "resets")
       run_resets();
     else
