@@ -218,11 +218,14 @@ module ntx_ring_node (
   end
 
   // HELD REQUEST AND ANSWER
+  // Loaded at the edge that raises the request, from the stages that the
+  // packet has moved on to, so a packet dropped under reset leaves them as
+  // they were.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      ring_command <= header_command;
-      ring_address <= line_data[HEADER-1];
-      ring_write_data <= {line_data[HEADER-2], line_data[HEADER-3]};
+    if (request_start && !clear) begin
+      ring_command <= line_data[HEADER+1][11:8];
+      ring_address <= line_data[HEADER];
+      ring_write_data <= {line_data[HEADER-1], line_data[HEADER-2]};
     end
   end
 
