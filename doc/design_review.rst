@@ -5,8 +5,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A second
 reading of the plan added C1 to C4. The plan of the low-power implementation
 (release 2.0) changed the architecture and got its own reading on the same
-terms, which found L1 to L4. Every fault below was shown with a failing case,
-and the plan and the specification now carry its fix.
+terms, which found L1 to L4. D1 to D3 are faults of the delivered release
+1.1, each shown with a failing case and mended in release 1.2. Every fault
+below was shown with a failing case, and the plan and the specification now
+carry its fix.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +84,9 @@ and the plan and the specification now carry its fix.
        software then changes the roll-off under it.
      - medium
      - The block counts frames outstanding and reports idle only at zero with
-       both paths empty.
-     - bench run ``idle``
+       both paths empty. At most 15 frames may be outstanding, and a sample
+       frame that no carrier frame announced is not counted.
+     - bench run ``idle``; D1
    * - R9
      - Five macro columns need 2,679 um, and a 45% core sized from the first
        synthesis is 8 um wider than that before scan, taps and repair add about
@@ -164,11 +167,12 @@ and the plan and the specification now carry its fix.
        files. Yosys writes each cell's source line into the netlist, so even a
        define that leaves the logic unchanged alters it.
      - medium
-     - rtl/ stays release 1.0's. Release 2.0's changes are a patch in lp/ that
-       make applies to a copy after revision 0x02's patch, and the synthesized
-       netlists of release 1.0 and revision 0x02 are compared with those of
-       commit 05c9a69. The clock tree stage changes nothing where no SRAM pin
-       sits behind a gate.
+     - At commit 9ee39e9 rtl/ stays release 1.0's, release 2.0's changes are a
+       patch in lp/ that make applies to a copy after revision 0x02's patch,
+       and the synthesized netlists of release 1.0 and revision 0x02 are
+       compared with those of commit 05c9a69. The clock tree stage changes
+       nothing where no SRAM pin sits behind a gate. Release 1.2 then took
+       revision 0x02 into rtl/, and the check now holds release 1.2's netlist.
      - ``make netlist-check`` in CI and in ``make signoff-all`` (fault
        ``edited_release_rtl``); release 1.0's clock tree stage rerun with the
        changed scripts on run r27's placement, which wrote a database byte for
@@ -184,3 +188,34 @@ and the plan and the specification now carry its fix.
      - Each port's activity is the share of workload cycles in which its chip
        select is asserted, from the workload simulation.
      - the activity table in run r28's record
+   * - D1
+     - CTRL.enable is cleared during a frame and the IFFT holds the frame's
+       last carrier beat. At the edge after the IFFT takes it, STATUS reads
+       idle 1 with count 0 and a GAIN[0] read is answered OK, because the
+       carrier port turns idle at that edge and the count rises one edge
+       later.
+     - high
+     - The carrier port stays busy through the cycle of frame_sent, so the
+       carrier path hands over to the count without a gap (054fae3).
+     - bench run ``last_beat`` (fails on release 1.1's RTL)
+   * - D2
+     - rst_ring_n falls between the edges that sample flits 2 and 3 of a MASK
+       write. The node completes the packet from the flit that arrived under
+       reset and raises the request one edge before the sampled reset clears
+       it, so the write is performed.
+     - medium
+     - The request rises one ring cycle after the packet is accepted, and
+       only where the sampled reset, which then covers the edge of the last
+       flit, is still released. The held command, address and data load at
+       that edge. Both stay synchronous, as C2 requires.
+     - bench run ``resets`` (its last-flit sweep fails on release 1.1's RTL)
+   * - D3
+     - The specification budgets each read at 3.3 ns after the macro clock's
+       falling edge (3 ns typical with the 10% derate), but sign-off times
+       reads with the kit view's arc of 0.34 to 0.48 ns, whose tables end at
+       0.04 ns input slew, so no check holds a read path to the budget.
+     - medium
+     - ``make sram-read-budget`` gives each read port the slack it would have
+       with a 3.3 ns read and fails below zero, in both modes at ss.
+     - ``make sram-read-budget`` in ``make signoff`` (fault ``slow_sram_read``);
+       the figures of each read port in run r33's record

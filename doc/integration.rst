@@ -122,9 +122,9 @@ Hand-off views
 --------------
 
 ``make views`` writes them under build/views from the final database of
-release 1.0, and ``make rev2-views`` writes release 1.1's under build/rev2/views
-from the ECO's final database. The two releases have the same LEF and pin
-order, which ``make rev2-checks`` compares.
+release 1.2. Its pins have release 1.0's shapes and order, so its LEF abstract
+drops into a chip planned with release 1.0 or 1.1, and ``make pin-order-check``
+compares every pin with release 1.0's shape (flow/pin_positions.txt).
 
 =======================  ==========================================================================
 file                     contents and how it was made
@@ -181,10 +181,8 @@ follows:
   found nothing to repair, so the routed database went to the final stage
   unchanged.
 
-The RTL is frozen as of run r08 and changed once since, in commit dea1c1a.
-Below five MAC units the four coefficient banks' table address registers held
-one value, and the flattened netlist merged them (the run record "r11 and r12:
-closure runs on the 45% outline").
+The RTL is frozen as of run r08, and the specification lists its changes
+since (section RTL freeze).
 
 Two mutants survive the bench (93.3% of all and 100% of control mutants caught
 in r17, 70e6622), and a search found no test through the ports that catches
@@ -208,11 +206,13 @@ Revision 0x02 functional ECO
 ----------------------------
 
 Revision 0x02 answers ring node 10 instead of 9, and INFO[15:8] reads 0x02
-instead of 0x01 (the cluny-ntx interface, section "Revisions"). It is made as a
-functional ECO on release 1.0's final database, with the RTL and scripts of 1.0
-left as they are. eco/ holds the patches to a copy of the sources, the cone
-comparison and the ECO script, and signoff/cluny_ntx_rev2.toml its sign-off
-(the cluny-ntx specification, section "Revision 0x02").
+instead of 0x01 (the cluny-ntx interface, section "Revisions"). Release 1.1
+made it as a functional ECO on release 1.0's final database, with the RTL and
+scripts of 1.0 left as they were. eco/ holds the patches to a copy of the
+sources, the cone comparison and the ECO script, and signoff/cluny_ntx_rev2.toml
+its sign-off. They run at commit 9ee39e9, whose rtl/ is release 1.0's. Release
+1.2 carries revision 0x02 in rtl/ and is laid out afresh (the cluny-ntx
+specification, section "Revision 0x02").
 
 In run r22, release 1.0's ``make signoff`` ran in a clean clone at 07d2e7a and
 ended SIGNOFF PASS with figures equal to r17's. The rev2 stages then ran in the

@@ -214,20 +214,23 @@ Where requests meet
      - The first is performed. The second is answered BUSY and not performed if
        its header reaches the node before the first handshake has ended, and is
        performed otherwise. Requests are performed in ring order, one at a time.
-       In simulation the handshake ends 6 ring cycles after the first header, or
-       6 to 7 after a table read, depending on the phase between the clocks. A
-       packet of another node between them changes nothing.
+       In simulation the handshake ends 7 to 8 ring cycles after the first
+       header, or 8 to 9 after a table read, depending on the phase between the
+       clocks (the later figure where their edges coincide). A packet of
+       another node between them changes nothing.
    * - a request with an unknown command
      - BAD_COMMAND, also while the node is busy or sees the core in reset.
    * - one word of a streaming bank read and written at one edge
      - Never, because of the delay write register and the tail forward
        (cluny-ntx specification, streaming banks).
    * - rst_ring_n during a transfer
-     - A request that the node has accepted is performed by the core, since
-       the request level stays high for at least one ring cycle (four clk_core
-       cycles), and its answer is lost. The node drops every flit it holds and
-       every flit that arrives while rst_ring_n is low, those of other nodes
-       included. The held command, address and data stay as they were.
+     - A request whose four flits all arrived before rst_ring_n fell is
+       performed by the core, since the request level stays high for at least
+       one ring cycle (four clk_core cycles), and its answer is lost. A packet with a flit that arrived
+       while rst_ring_n was low is not performed. The node drops every flit it
+       holds and every flit that arrives while rst_ring_n is low, those of
+       other nodes included. The held command, address and data stay as they
+       were.
    * - rst_core_n during a transfer
      - A request whose header the node decodes while it sees the core in reset
        is answered RESET and not performed. Any other request is answered
@@ -246,6 +249,6 @@ Where requests meet
        while the core lowers an acknowledge from before the reset.
    * - access at the end of rst_core_n
      - A request whose header the node samples after rst_core_n rises is
-       performed normally. In simulation a header sampled in the last two ring
-       cycles of the reset was performed too, so a test must accept OK or RESET
-       there.
+       performed normally. In simulation a header sampled up to about 1.4 ring
+       cycles before rst_core_n rose was performed too, so a test must accept
+       OK or RESET in the last two ring cycles of the reset.

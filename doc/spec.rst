@@ -289,9 +289,13 @@ from the core when its header must leave is answered TIMEOUT. It was then either
 not performed, or performed with its answer lost to a core reset. The packet
 format and status codes are in cluny-ntx interface.
 
-A header leaves 11 ring cycles after the node accepts its request, so the core
-must raise its acknowledge within about 8 ring cycles. A register access does it
-in about 4 core cycles and a table access in about 6. The handshake ends when
+The node raises its request one ring cycle after it accepts a packet, once
+the sampled ring reset covers the packet's last flit, and loads the held
+command, address and data at that edge. A packet completed by a flit that
+arrived under rst_ring_n is cleared before its request rises. The header leaves
+10 ring cycles after the request rises, so the core must raise its acknowledge
+within about 7 ring cycles. A register access or a table write does it in 3 to
+4 core cycles and a table read in 6 to 8. The handshake ends when
 the ring side sees the acknowledge fall, and the next request is accepted from
 then on (cluny-ntx interface, where requests meet).
 
@@ -603,67 +607,29 @@ taken for every macro.
 RTL freeze
 ----------
 
-The RTL is frozen as of the first routed layout (run r08), unchanged since
-commit dd2ebec. From here on an RTL change needs a reason from a report, a
-review or a failing test, given in its commit, and a new run through the flow.
+The RTL is frozen as of the first routed layout (run r08). Each change since
+gives its reason in its commit and goes through the flow again: dea1c1a (merged
+address registers below five MAC units), 054fae3 (revision 0x02 in the
+sources, idle held through frame_sent, the ring request raised once the sampled
+reset covers the last flit) and 1416ea0 (held request registers loaded with the
+request).
 
 Revision 0x02
 -------------
 
 Revision 0x02 answers ring node 10 instead of 9 and reads 0x02 in INFO[15:8].
-Everything else stands as specified above. It is made as a functional ECO on
-release 1.0's final routed database, so that the block keeps its placement,
-clock tree, pins and outline. The RTL and scripts of release 1.0 stay as they
-are, and ``make signoff`` still rebuilds and signs off 1.0.
+Release 1.1 made it as a functional ECO on release 1.0's final routed database,
+with release 1.0's sources and scripts left as they were. That ECO (eco/) and
+its sign-off (signoff/cluny_ntx_rev2.toml) run at commit 9ee39e9, and the
+integration notes describe it (section Revision 0x02 functional ECO).
 
-The change to the sources is a patch in eco/ that make applies to a copy
-under build/rev2/src: NODE_NUMBER in the ring node, REVISION in the register
-file, and the node number and INFO value in the testbench and the model. The
-test cases hold neither constant.
-
-The ECO runs in these steps:
-
-* The patched copy is synthesized with the release's settings.
-* eco/cone_patch.py compares the released and patched synthesized netlists at
-  every register, clock gate and SRAM input and every output port. Endpoints
-  whose cones differ in structure are proved equal or not by Yosys's
-  equiv_simple, and those it leaves open by Yosys's SAT solver over the whole
-  cone, with every input defined and undefined values modelled. For each
-  endpoint whose function changed, the script looks for a patch on routed
-  nets: one gate on the endpoint's routed net and one other routed net, or
-  that gate fed by one AND gate of two to four nets of the endpoint's routed
-  cone, each true or inverted. Candidates come from simulating both netlists
-  on random values and on the solver's counterexamples; the solver then
-  proves each candidate, and a refuted one gives its counterexample to the
-  next round of the search. An endpoint left without such a patch takes the
-  patched netlist's cone, copied where no routed net already computes the
-  same structure. The routed netlist with the patch applied is proved equal
-  to the patched synthesized netlist at every changed endpoint by the same
-  solver.
-* eco/functional_eco.tcl adds the gates, removes the gates and diodes left
-  without loads, starts each new gate where removed gates read the same nets
-  (or beside its drivers), puts a buffer on every eight loads of a new net
-  with more than eight, moves each new load of a release net to the copy of
-  that net in the same buffer tree whose driver is nearest, gives a buf_2 to
-  the new loads of a release net that gains two or more, sizes each new gate
-  by its loads and span, legalizes the new cells with every other cell
-  locked, and routes only the nets whose pins changed, together with the nets
-  that would stop the router (run r21). Antenna repair, fill, extraction and
-  a timing and electrical check follow.
-* The release's finishing, view and check recipes then run on the ECO's
-  database under build/rev2.
-
-Its sign-off is signoff/cluny_ntx_rev2.toml. It holds the same locked limits,
-freezes the ports, pins, pin order, outline, clock tree and placement of
-release 1.0, and sets the ECO's own targets, starting with no cell moved.
-eco/frozen_except.py writes the list of removed cells into it, each with its
-reason, from the list that the ECO stage writes (build/rev2/eco/removed.txt);
-fill that gives way is not listed, since the placement item does not count
-fill. Its targets: no cell moved; at most 60 cells added (the patch's 36
-gates and an allowance of 24 for the ECO's buffers); at most 40 removed (the
-36 gates that lose their loads and 4 for diodes on their nets); at most 300
-nets rerouted (the 99 whose wires the ECO destroys and 200 for the router's
-rip-up beside them and the antenna round).
+Release 1.2 carries revision 0x02 in rtl/ together with two mends of release
+1.1's function. STATUS.idle stays 0 through the cycle in which a frame's last
+carrier beat is counted as outstanding (section Frames outstanding and idle),
+and the ring node performs no packet whose last flit arrives while rst_ring_n
+is low (section Register ring). Release 1.2 is laid out afresh by the flow of
+release 1.0, with release 1.0's outline, macro places and pin shapes, and
+``make signoff`` builds and signs it off with signoff/cluny_ntx.toml.
 
 Low-power implementation (release 2.0)
 --------------------------------------
@@ -674,7 +640,9 @@ clk0 and clk1 whatever csb0 and csb1 hold, so the chip selects of release 1.0
 save no power and only a stopped clock does. Release 2.0 has revision 0x02's
 function (ring node 10, INFO[15:8] = 0x02) and is laid out afresh from its own
 synthesis. Its sign-off configuration is signoff/cluny_ntx_lp.toml, its build
-folder build/lp, and ``make lp-signoff`` builds and signs it off.
+folder build/lp, and ``make lp-signoff`` builds and signs it off at commit
+9ee39e9 (lp/). It is not signed off, and it does not carry release 1.2's
+mends.
 
 Against release 1.0 these stay the same:
 
@@ -785,8 +753,8 @@ so its routed timing is still to be measured.
 Sources
 ~~~~~~~
 
-rtl/ stays release 1.0's. make (lp/lp.mk) builds release 2.0's sources in a
-copy under build/lp/src in three steps:
+At commit 9ee39e9 rtl/ held release 1.0's sources, and make (lp/lp.mk) built
+release 2.0's sources in a copy under build/lp/src in three steps:
 
 * revision 0x02's patches from eco/ are applied to a copy of rtl/, tb/, model/
   and tests/.
@@ -796,12 +764,12 @@ copy under build/lp/src in three steps:
 
 A define in the RTL cannot select the gates. Yosys writes each cell's source
 file and line into the netlist, so any line added to a release's RTL file
-changes the synthesized netlists of release 1.0 and revision 0x02 (one added
-comment line changed both). ``make netlist-check`` compares those two netlists
-with the sums of the netlists of commit 05c9a69 (flow/release_netlists.txt),
-after cutting the build folder's path out of the source attributes. It runs in
-CI and first in ``make signoff-all``. The sign-off fault edited_release_rtl
-adds one comment line to rtl/ntx_delay.sv, and the check must then fail.
+changes its synthesized netlist (one added comment line changed both release
+netlists of 9ee39e9). ``make netlist-check`` compares the synthesized netlist
+of rtl/ with the sum of release 1.2's (flow/release_netlists.txt), after
+cutting a copy's build path out of the source attributes. It runs in CI and in
+``make signoff``, and the sign-off fault edited_release_rtl adds one comment
+line to rtl/ntx_delay.sv, after which the check must fail.
 
 Power
 ~~~~~
