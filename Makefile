@@ -36,7 +36,7 @@ ci: signoff-ci netlist-check early floorplan-check
 signoff: views
 	scripts/check_no_512.sh $(SYNTH_RESULTS)/1_2_yosys.v build/final/final.v
 	$(MAKE) netlist-check
-	$(MAKE) floorplan-check-final scan-check four-state clock-slew clock-skew views-check pin-order-check
+	$(MAKE) floorplan-check-final scan-check four-state clock-slew clock-skew sram-read-budget views-check pin-order-check
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # GENERATED FILES

@@ -2,7 +2,7 @@
 BUILD ?= build
 NETLIST ?= $(BUILD)/final/final.v
 
-.PHONY: scan-check four-state floorplan-check-final clock-slew clock-skew views-check pin-order-check
+.PHONY: scan-check four-state floorplan-check-final clock-slew clock-skew sram-read-budget views-check pin-order-check
 
 # SCAN SHIFT ON A NETLIST OR DATABASE
 scan-check:
@@ -25,6 +25,12 @@ clock-slew:
 SKEW_LIMIT ?= 0.5
 clock-skew:
 	BUILD=$(BUILD) DATABASE=$(BUILD)/final/final.odb SPEF_DIR=$(BUILD)/views SKEW_LIMIT=$(SKEW_LIMIT) scripts/clock_skew_check.sh
+
+# SRAM READ PATHS AGAINST THE READ BUDGET AT THE SLOW CORNER
+# The budget is the specification's (Clocking), with the macro's 10% derate.
+READ_BUDGET ?= 3.3
+sram-read-budget:
+	BUILD=$(BUILD) DATABASE=$(BUILD)/final/final.odb SPEF=$(BUILD)/views/cluny_ntx_slow.spef BUDGET=$(READ_BUDGET) scripts/sram_read_budget.sh
 
 # HAND-OFF VIEWS AGAINST THE LAYOUT AND THE PIN PLAN
 views-check:

@@ -117,6 +117,13 @@ says = "at slow u_carrier/u_delay/delay_bank/macro/clk0 +"
 needs = ["build/final/final.odb", "build/views/cluny_ntx_slow.spef", "build/views/cluny_ntx_typ.spef", "build/views/cluny_ntx_fast.spef"]
 
 [[fault]]
+name = "slow_sram_read"
+build = "DATABASE=build/final/final.odb openroad -no_splash -exit tests/faults/slow_read_port.tcl"
+command = "make sram-read-budget"
+says = "func u_carrier/u_delay/delay_bank/macro/dout1 misses the 3.3 ns read budget"
+needs = ["build/final/final.odb", "build/views/cluny_ntx_slow.spef"]
+
+[[fault]]
 name = "pin_on_wrong_edge"
 build = "sed -i -e '/^ifft_carrier_valid /{h;d}' -e '/^#E/G' build/views/cluny_ntx.pins"
 command = "make pin-order-check"
