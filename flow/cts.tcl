@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_design $build/place/placed.odb
 read_constraints constraints/func.sdc
+time_reads_at_budget
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/cts
@@ -68,6 +69,7 @@ global_connect
 
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+time_reads_at_budget
 estimate_parasitics -placement
 
 write_db $reports/tree.odb
@@ -76,6 +78,7 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 # POST-TREE CONSTRAINTS
 # Port budgets count from the mean arrival of the built tree.
 read_constraints constraints/func.sdc
+time_reads_at_budget
 estimate_parasitics -placement
 
 report_clock_skew -setup -scenes slow -digits 3

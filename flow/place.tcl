@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_design $build/floorplan/scan.odb
 read_constraints constraints/func.sdc
+time_reads_at_budget
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/place

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] clock_tree_procs.tcl]
 load_design $build/cts/cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+time_reads_at_budget
 set reports $build/route
 file mkdir $reports
 

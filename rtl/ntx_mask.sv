@@ -270,12 +270,26 @@ module ntx_mask (
     end
   end
 
+  // Each bank's read-back port faces away from the other bank's, so each has
+  // its own capture register beside its pins and the select follows them.
+  logic [31:0] table_capture0;
+  logic [31:0] table_capture1;
+  logic        capture_bank;
+
   always_ff @(posedge clk) begin
     table_bank <= mask_table_addr[8];
     if (table_read_pending) begin
-      mask_table_rdata <= table_bank ? table_rdata1 : table_rdata0;
+      capture_bank <= table_bank;
+    end
+    if (table_read_pending && !table_bank) begin
+      table_capture0 <= table_rdata0;
+    end
+    if (table_read_pending && table_bank) begin
+      table_capture1 <= table_rdata1;
     end
   end
+
+  assign mask_table_rdata = capture_bank ? table_capture1 : table_capture0;
 
   // GAIN LOOKUP
   logic [3:0] entry0;
