@@ -371,14 +371,24 @@ no hold check.
 
 We budget each macro's read data at about 3 ns after the falling edge (typical),
 3.3 ns with the 10% derate, so a read has the 6.25 ns half cycle. Read data is
-registered at the next rising edge with at most a two-way select in front.
+registered at the next rising edge with at most a two-way select in front. The
+two mask banks' read-back ports face away from each other, so each has its
+own capture register and the select follows them.
 
 The kit gives the macro a typical Liberty view only, and every timing figure of
 this block (slack, skew, the hand-off timing models) rests on that view with the
 10% derate. These figures are estimates. Note that the view's read arc is far
 shorter than our budget (0.38 ns from the falling edge to dout, derated, in
 r08's slowest read path), so sign-off slack on a read path does not show how
-much of the 3.3 ns budget it keeps.
+much of the 3.3 ns budget it keeps. The view's delay and constraint tables
+also end at 0.04 ns input slew, while the SDC allows 0.75 ns at the macro
+pins, so the macro's arcs are read outside their tables.
+
+``make sram-read-budget`` therefore gives each read port the slack that its
+worst read path would keep if the macro took the whole 3.3 ns from the falling
+edge, at ss in both modes on the final layout, and fails below zero. The flow
+times reads the same way while it places and repairs: it derates the macro's
+cell delay by 9.74, so that the arc at its lightest load is the budget.
 
 Budgets at the ports
 ~~~~~~~~~~~~~~~~~~~~

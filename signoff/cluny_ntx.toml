@@ -131,6 +131,19 @@ says = "ifft_carrier_valid is listed on E"
 needs = ["build/final/final.odb", "build/views/cluny_ntx.pins"]
 
 [[fault]]
+name = "moved_pin"
+build = "DATABASE=build/final/final.odb openroad -no_splash -exit tests/faults/move_pin.tcl"
+command = "make pin-order-check"
+says = "afe_data[0] is at met3 2824.980 986.670"
+needs = ["build/final/final.odb", "build/views/cluny_ntx.pins"]
+
+[[fault]]
+name = "edited_release_rtl"
+patch = "tests/faults/release_rtl_line.patch"
+command = "make netlist-check"
+says = "NETLIST CHECK FAIL"
+
+[[fault]]
 name = "lef_without_antenna"
 build = "sed -i '/ANTENNAGATEAREA/d' build/views/cluny_ntx.lef"
 command = "make views-check"
