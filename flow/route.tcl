@@ -312,6 +312,16 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   touch_report "after pass $pass" $leaves
 }
 
+# The antenna repair can put a jumper on a held SRAM input net, which the
+# database refuses on a dont_touch net (ODB-0373, run r33). The hold is
+# lifted for the repair alone.
+proc repair_antennas_beside_held_nets {args} {
+  set held [get_nets -quiet sram_input_net_*]
+  if {[llength $held]} { unset_dont_touch $held }
+  repair_antennas sky130_fd_sc_hd__diode_2 {*}$args
+  if {[llength $held]} { set_dont_touch $held }
+}
+
 # REPAIR
 # Only what global-route parasitics show beyond placement's estimate. New
 # nets are timed here with their routes, so slew and capacitance are
@@ -326,7 +336,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # ANTENNAS
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas_beside_held_nets -iterations 5 -ratio_margin 30
 
 # The diodes load their nets: r16's global route showed 27 pins over the slew
 # limit after them, on nets with up to 55 diodes. Slew is repaired once more,
@@ -336,7 +346,7 @@ global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 25
 detailed_placement
 global_route -end_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+repair_antennas_beside_held_nets -iterations 3 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports/global_route_antennas.rpt
 
@@ -359,7 +369,7 @@ detailed_route {*}$drt_args
 
 # Each diode round reroutes the nets that it touched.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  repair_antennas_beside_held_nets -ratio_margin 30
   detailed_route {*}$drt_args
 }
 check_antennas -report_file $reports/antennas.rpt
