@@ -387,8 +387,9 @@ pins, so the macro's arcs are read outside their tables.
 ``make sram-read-budget`` therefore gives each read port the slack that its
 worst read path would keep if the macro took the whole 3.3 ns from the falling
 edge, at ss in both modes on the final layout, and fails below zero. The flow
-times reads the same way while it places and repairs: it derates the macro's
-cell delay by 9.74, so that the arc at its lightest load is the budget.
+times reads at the budget while it places, builds the tree and routes: it
+derates the macro's cell delay by 9.74, so that the arc at its lightest load is
+the budget. The ECO keeps the SDC's derate.
 
 Budgets at the ports
 ~~~~~~~~~~~~~~~~~~~~

@@ -13,7 +13,6 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-time_reads_at_budget
 
 proc report_slack {label} {
   foreach corner {slow fast} {

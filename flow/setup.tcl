@@ -65,9 +65,11 @@ proc read_constraints {file} {
 # READ BUDGET
 # The kit view's read arc (0.339 to 0.484 ns from the falling edge, by load)
 # is far shorter than the specification's read budget of 3.3 ns with the
-# derate, so placement and repair would leave read paths long. The flow
-# times every read with the arc scaled up until its lightest-load entry is
-# the budget (9.74 x 0.339 ns). Sign-off keeps the SDC's derate, and make
+# derate, so placement and repair would leave read paths long. Placement,
+# the tree and routing time every read with the arc scaled up until its
+# lightest-load entry is the budget (9.74 x 0.339 ns). The ECO and sign-off
+# keep the SDC's derate, because the scaled arc overstates heavier loads and
+# the ECO would reroute nets for misses that the budget does not have. make
 # sram-read-budget holds the budget on the final layout.
 proc time_reads_at_budget {} {
   set_timing_derate -late 9.74 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
