@@ -39,6 +39,17 @@ set linear [expr {$b + $a / 1.5}]
 set die_width [expr {($linear + sqrt($linear * $linear - 4 * ($a * $b - $core_area) / 1.5)) * 0.75}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height [expr {ceil($die_width / 1.5 / $row_height) * $row_height}]
+puts [format "die from the cell area %.2f x %.2f um" $die_width $die_height]
+
+# The die keeps release 1.0's outline, so that the LEF stays a drop-in.
+set released [open flow/pin_positions.txt]
+while {[gets $released line] >= 0} {
+  if {[lindex $line 0] eq "outline"} {
+    lassign [lrange $line 1 end] die_x0 die_y0 die_width die_height
+  }
+}
+close $released
+if {![info exists die_x0] || $die_x0 != 0 || $die_y0 != 0} { error "flow/pin_positions.txt has no outline from 0 0" }
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$die_width - $margin_x}]
@@ -138,8 +149,7 @@ foreach row {north south} {
 }
 
 # PINS
-# Every signal pin stands where release 1.0 put it, so that the LEF stays a
-# drop-in. Those positions came from place_pins under this plan: mapper west
+# Every signal pin stands where release 1.0 put it, on release 1.0's outline. Those positions came from place_pins under this plan: mapper west
 # and AFE east, both level with the spine, IFFT north above column 4 with
 # carriers in its west half and samples in its east half, and ring, test,
 # clocks and resets south below column 4, beside their port registers.
@@ -148,7 +158,7 @@ foreach row {north south} {
 set positions [open flow/pin_positions.txt]
 set placed_pins {}
 while {[gets $positions line] >= 0} {
-  if {[string match "#*" $line]} continue
+  if {[string match "#*" $line] || [lindex $line 0] eq "outline"} continue
   lassign $line name layer x0 y0 x1 y1
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} { error "$name in flow/pin_positions.txt is not a port" }

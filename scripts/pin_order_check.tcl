@@ -115,15 +115,25 @@ foreach name [dict keys $placed] {
 }
 
 # RELEASED POSITIONS
-# Every signal pin must keep its layer and shape from release 1.0.
+# The die and every signal pin must keep release 1.0's outline and shapes.
 set released_file [expr {[info exists ::env(POSITIONS)] ? $::env(POSITIONS) : "flow/pin_positions.txt"}]
 if {![file isfile $released_file]} {
   fail "$released_file not found"
 } else {
   set stream [open $released_file]
   set released 0
+  set outlines 0
   while {[gets $stream line] >= 0} {
     if {[string match "#*" $line]} continue
+    if {[lindex $line 0] eq "outline" && [llength $line] == 5} {
+      set outline [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
+        [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+      if {$outline ne [join [lrange $line 1 end]]} {
+        fail "the die is $outline, released at [lrange $line 1 end]"
+      }
+      incr outlines
+      continue
+    }
     if {[llength $line] != 6} {
       fail "unparsed line in $released_file: $line"
       continue
@@ -144,6 +154,7 @@ if {![file isfile $released_file]} {
     }
   }
   close $stream
+  if {$outlines != 1} { fail "$released_file gives $outlines outlines" }
   if {$released != [dict size $placed]} {
     fail "$released_file lists $released pins, the layout has [dict size $placed]"
   }

@@ -20,9 +20,12 @@ foreach bterm [$block getBTerms] {
     [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
 }
 
+set die [$block getDieArea]
 set out [open $positions w]
 puts $out "# Written by scripts/write_pin_positions.tcl from $source."
-puts $out "# Name, layer, lower left x and y, upper right x and y (um)."
+puts $out "# The die's outline, then each signal pin: name, layer, lower left x and y, upper right x and y (um)."
+puts $out [format "outline %.3f %.3f %.3f %.3f" \
+  [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 foreach line [lsort $lines] { puts $out $line }
 close $out
 puts "[llength $lines] pins written to $positions"
