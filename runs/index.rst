@@ -143,6 +143,19 @@ r31     6095cb4     2          placement       +1.221    0.000     +0.082    not
                                                                                                     beside the sign-off of r29
 r32     07929f8     2          placement       +1.221    0.000     +0.082    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,359 s
+r33     1416ea0     2          route           +1.273    0.000     +0.056    0         not run     release 1.2, first layout:
+                                                                                                    ODB-0373 in antenna repair
+                                                                                                    (placed figures)
+r33     10b8c74     2          detailed route  +0.401    0.000     +0.077    0         330 (iter)  per-bank mask capture, read
+                                                                                                    derate; die from the cell
+                                                                                                    area, stopped (placed WNS
+                                                                                                    with the read derate)
+r33     243194e     2          clock tree      +0.346    0.000     +0.044    -         -           release 1.2 on release 1.0's
+                                                                                                    outline; placed +0.310 with
+                                                                                                    the read derate
+r34     243194e     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 1,745 s
+                                                                                                    beside r33's layout
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
@@ -153,4 +166,4 @@ r16-clean-run-with-route-touch-up.rst, r17-release-1.0.rst,
 r20-surviving-mutant-proofs.rst, r21-drt-1231-cause.rst,
 r22-release-1.1-clean-run.rst, r23-functional-eco-trials.rst,
 r27-clean-rebuild-of-1.0-and-1.1.rst, r28-power-measurement.rst,
-r29-low-power-implementation.rst.
+r29-low-power-implementation.rst, r33-release-1.2.rst.
