@@ -56,11 +56,35 @@ repair_design
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.0
 
+# Antenna diodes that the route stage set against a tie cell, inside its
+# padding, fail the placement check (DPL-0011, run r33). They are placed
+# again with the new and resized cells, and their nets routed again.
+set site [[lindex [$block getRows] 0] getSpacing]
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    set box [$inst getBBox]
+    dict set ties [$box yMin] [list {*}[expr {[dict exists $ties [$box yMin]] ? [dict get $ties [$box yMin]] : {}}] \
+      [list [expr {[$box xMin] - $site}] [expr {[$box xMax] + $site}]]]
+  }
+}
+set crowded {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+  set box [$inst getBBox]
+  if {![dict exists $ties [$box yMin]]} continue
+  foreach span [dict get $ties [$box yMin]] {
+    if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} { dict set crowded [$inst getName] 1 }
+  }
+}
+puts "ECO: [dict size $crowded] antenna diodes inside a tie cell's padding"
+
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]
+      || [dict exists $crowded $name]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -150,9 +150,11 @@ r33     10b8c74     2          detailed route  +0.401    0.000     +0.077    0  
                                                                                                     derate; die from the cell
                                                                                                     area, stopped (placed WNS
                                                                                                     with the read derate)
-r33     243194e     2          clock tree      +0.346    0.000     +0.044    -         -           release 1.2 on release 1.0's
-                                                                                                    outline; placed +0.310 with
-                                                                                                    the read derate
+r33     243194e     2          route           +0.285    0.000     +0.021    0         0           release 1.2 on release 1.0's
+                                                                                                    outline, extracted at route;
+                                                                                                    placed +0.310 with the read
+                                                                                                    derate; read budget +0.324;
+                                                                                                    ECO round 1: DPL-0033
 r34     243194e     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,745 s
                                                                                                     beside r33's layout

@@ -123,4 +123,91 @@ Three starts, all on the same flow apart from the changes named:
 * 243194e, 12 threads: the release run, below. Its outline, core, macro
   places and orientations and all 273 pin shapes equal release 1.0's.
 
-«FIGURES»
+The 243194e start routed cleanly and stopped in the first ECO round. Its
+route stage's extraction check
+(the kit's rules, sign-off's derates, no read derate) read::
+
+    extracted, slow max: worst slack 0.285 ns, tns 0.000 ns
+    extracted, fast min: worst slack 0.021 ns, tns 0.000 ns
+
+Detailed routing went from 35,398 violations to 0, and two antenna rounds
+left 0 (the first found 274 violations after routing, the second 4).
+
+Read budget on the routed database (``scripts/sram_read_budget.sh`` on
+build/route/route.odb with the route stage's slow SPEF, func mode at ss; the
+shift mode's worst is +19.074 ns). Slack is as timed with the SDC's derate,
+arc is the derated fall-to-dout delay on that path, and budget is the slack
+with a 3.3 ns read. Three read ports (delay_bank's and the tail banks' dout0)
+drive no register.
+
+==================================  ===================================  ==========  ==========  ==========
+read port                           capture register                     slack (ns)  arc (ns)    budget (ns)
+==================================  ===================================  ==========  ==========  ==========
+u_carrier/u_delay/delay_bank dout1  u_carrier/u_delay/out_data[17]       3.240       0.384       0.324
+u_carrier/u_mask/mask_bank0 dout0   u_carrier/u_mask/table_capture0[31]  4.668       0.393       1.761
+u_carrier/u_mask/mask_bank0 dout1   u_carrier/u_mask/capture0[25]        4.422       0.384       1.506
+u_carrier/u_mask/mask_bank1 dout0   u_carrier/u_mask/table_capture1[20]  4.755       0.402       1.857
+u_carrier/u_mask/mask_bank1 dout1   u_carrier/u_mask/capture1[28]        4.504       0.387       1.591
+u_engine/coef_bank0 dout0           u_engine/rw_coefficient[11]          4.879       0.398       1.977
+u_engine/coef_bank0 dout1           u_engine/read_coefficient[23]        4.658       0.385       1.743
+u_engine/coef_bank1 dout0           u_engine/rw_coefficient[28]          4.638       0.424       1.762
+u_engine/coef_bank1 dout1           u_engine/read_coefficient[47]        4.781       0.382       1.863
+u_engine/coef_bank2 dout0           u_engine/rw_coefficient[67]          4.764       0.393       1.857
+u_engine/coef_bank2 dout1           u_engine/read_coefficient[52]        4.635       0.391       1.726
+u_engine/coef_bank3 dout0           u_engine/rw_coefficient[85]          4.790       0.379       1.869
+u_engine/coef_bank3 dout1           u_engine/read_coefficient[76]        4.611       0.385       1.696
+u_window/tail_bank0 dout1           u_window/tail_hold[2]                3.890       0.383       0.973
+u_window/tail_bank1 dout1           u_window/tail_hold[35]               3.783       0.397       0.880
+==================================  ===================================  ==========  ==========  ==========
+
+Every read port meets the budget, the worst by 0.324 ns at delay_bank's
+dout1. The mask banks' read-back ports, which missed by 0.934 and 1.456 ns on
+1416ea0's placement, keep 1.761 and 1.857 ns.
+
+Figures before and after, for the layout runs at their furthest common stage:
+
+==========================  ==================  ==================  ==================
+figure                      release 1.0 (r17)   1416ea0 placement   243194e
+==========================  ==================  ==================  ==================
+setup at ss, extracted      +0.115 ns (final)   -                   +0.285 ns (route)
+hold at ff, extracted       +0.023 ns (final)   -                   +0.021 ns (route)
+setup at ss, placed         -                   +1.273 ns           +0.310 ns (reads
+                                                                    at the budget)
+worst read budget, func     not measured        -1.456 ns           +0.324 ns (route)
+die                         2825.78 x 1884.96   2826.24 x 1884.96   2825.78 x 1884.96
+pins as released            -                   273 of 273          273 of 273
+==========================  ==================  ==================  ==================
+
+Where it stopped
+----------------
+
+The first ECO round found 2 slew violations, resized one cell, and then
+failed its placement check::
+
+    [WARNING DPL-0011] Padding check failed (1).
+     u_carrier/u_delay/delay_bank/macro_12454
+    [ERROR DPL-0033] detailed placement checks failed.
+
+macro_12454 is a conb_1 tie cell. In the routed database an antenna diode
+(ANTENNA_3797), placed by the route stage's last antenna rounds, abuts its
+west edge, inside the site that the tie cell's padding keeps free (run r33's
+route.odb). The ECO locks every cell it did not change, so its legalization
+cannot move either. Giving the ECO's new and resized cells a padding of their
+own did not help, since neither cell is one of them, and was not kept. The
+ECO now finds antenna diodes inside a tie cell's padding and places them
+again with its new and resized cells, rerouting their nets. Restarted on the
+same routed database, the first round found the one diode, passed its
+placement check and routed 6 nets again; its detailed route stood at 105
+violations after three iterations when these figures were written, and the
+round had not finished. The route stage's own antenna rounds still set
+diodes without regard to the padding.
+
+Not done
+--------
+
+The ECO, the final database, the views, the project's own checks on the
+final layout, ``make signoff`` with ``--record`` and the release run of
+release 1.2 have not run, so release 1.2 is not signed off, runs/signoff.csv
+still holds release 1.0's figures for cluny_ntx, and the read budget is not
+yet measured on a final layout. The layout picture in the README is still
+release 1.0's.

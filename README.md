@@ -64,7 +64,7 @@ section below and in run r33's record.
 |---|---|---|---|---|---|---|
 | 1.0 | 0x01 | signoff/cluny_ntx.toml at 9ee39e9 | 70e6622 | SIGNOFF PASS, 29 checks, none failed or pending | r17 | bc29139, SIGNOFF PASS, 31 checks, nothing open |
 | 1.1 | 0x02 | signoff/cluny_ntx_rev2.toml | 9659bc3 | SIGNOFF PASS, 30 checks, none failed or pending | r22 | faa2700, SIGNOFF PASS, 32 checks, nothing open |
-| 1.2 | 0x02 | signoff/cluny_ntx.toml | 243194e (flow) | not yet signed off: run r33's layout «STAGE» | r33 | - |
+| 1.2 | 0x02 | signoff/cluny_ntx.toml | 243194e (flow) | not yet signed off: run r33's layout stopped in its first ECO round (DPL-0033) | r33 | - |
 | 2.0 (low-power) | 0x02 | signoff/cluny_ntx_lp.toml | ad97b83 (attempt 2) | SIGNOFF FAIL, 29 passed; failed: frozen (south pins moved), faults; 83.1 mW at tt against the goal of 90 | r29 | - |
 
 Release 1.2 is revision 0x02 with two mends, laid out afresh by release 1.0's
@@ -97,13 +97,18 @@ signed off. Release 2.0 is open and not signed off (run r29, at 9ee39e9).
 
 Release 1.2:
 * `make signoff` and the release run of release 1.2 have not run. Run r33's
-  layout «STAGE2». Its figures so far: setup +0.310 ns and hold +0.056 ns
-  after placement (reads timed at the budget), +0.346 ns and +0.044 ns after
-  the tree, and detailed routing ended with 0 violations.
-* The read budget of the final layout is not yet measured. On release 1.2's
-  first placement (1416ea0) the two mask banks' read-back ports missed it by
-  0.934 and 1.456 ns; since 10b8c74 each bank has its own capture register,
-  and the flow times reads at the budget.
+  layout routed cleanly and stopped in its first ECO round: an antenna diode
+  from the route stage abuts a tie cell inside the tie cell's padding, and
+  the ECO's placement check failed (DPL-0033). The ECO now places such
+  diodes again, and its first round, restarted, passed the check; its
+  routing had not finished. Its route stage's extraction
+  check read +0.285 ns setup at ss and +0.021 ns hold at ff, and detailed
+  routing and antenna repair ended with 0 violations.
+* The read budget is not yet measured on a final layout. On r33's routed
+  database every read port meets it, the worst by +0.324 ns (delay_bank
+  dout1), and the mask banks' read-back ports, which missed it by 0.934 and
+  1.456 ns on release 1.2's first placement (1416ea0), keep 1.761 and 1.857
+  ns since each has its own capture register (10b8c74).
 * CI took 1,745 s on a clean clone of 243194e beside r33's layout (r34),
   over the requirements' aim of 20 minutes.
 * INFO[15:8] still reads 0x02, so software cannot tell release 1.2 from
