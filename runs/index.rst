@@ -155,6 +155,9 @@ r33     243194e     2          route           +0.285    0.000     +0.021    0  
                                                                                                     placed +0.310 with the read
                                                                                                     derate; read budget +0.324;
                                                                                                     ECO round 1: DPL-0033
+r33     51fa9b2     2          ECO             +0.287    0.000     +0.020    0         0           ECO restarted: 23 SCE pins
+                                                                                                    0.01 to 0.03 ns over the
+                                                                                                    slew limit, stopped
 r34     243194e     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,745 s
                                                                                                     beside r33's layout

@@ -195,12 +195,21 @@ route.odb). The ECO locks every cell it did not change, so its legalization
 cannot move either. Giving the ECO's new and resized cells a padding of their
 own did not help, since neither cell is one of them, and was not kept. The
 ECO now finds antenna diodes inside a tie cell's padding and places them
-again with its new and resized cells, rerouting their nets. Restarted on the
-same routed database, the first round found the one diode, passed its
-placement check and routed 6 nets again; its detailed route stood at 105
-violations after three iterations when these figures were written, and the
-round had not finished. The route stage's own antenna rounds still set
-diodes without regard to the padding.
+again with its new and resized cells, rerouting their nets (51fa9b2).
+Restarted on the same routed database, the first round found the one diode,
+passed its placement check and routed 6 nets again to 0 violations. The
+second round changed nothing. The ECO stage's extraction check then read::
+
+    extracted, slow max: worst slack 0.287 ns, tns 0.000 ns
+    extracted, fast min: worst slack 0.020 ns, tns 0.000 ns
+    Error: extract.tcl, 53 ECO stage leaves violations: 23 electrical violations
+
+The 23 are the SCE pins of table_capture1[0] to [22], 0.76 to 0.78 ns
+against the 0.75 ns slew limit at ss: scan_enable's branch to the new
+capture registers beside mask_bank1's north edge, which neither ECO round
+repaired. The route stage's own antenna rounds also still set diodes without
+regard to the tie cells' padding. The stage's eco.odb, which the failed check
+leaves in place, was deleted so that no later make step reads it.
 
 Not done
 --------

@@ -64,7 +64,7 @@ section below and in run r33's record.
 |---|---|---|---|---|---|---|
 | 1.0 | 0x01 | signoff/cluny_ntx.toml at 9ee39e9 | 70e6622 | SIGNOFF PASS, 29 checks, none failed or pending | r17 | bc29139, SIGNOFF PASS, 31 checks, nothing open |
 | 1.1 | 0x02 | signoff/cluny_ntx_rev2.toml | 9659bc3 | SIGNOFF PASS, 30 checks, none failed or pending | r22 | faa2700, SIGNOFF PASS, 32 checks, nothing open |
-| 1.2 | 0x02 | signoff/cluny_ntx.toml | 243194e (flow) | not yet signed off: run r33's layout stopped in its first ECO round (DPL-0033) | r33 | - |
+| 1.2 | 0x02 | signoff/cluny_ntx.toml | 243194e (flow) | not yet signed off: run r33's layout stopped at the ECO stage's check (23 pins 0.01 to 0.03 ns over the slew limit) | r33 | - |
 | 2.0 (low-power) | 0x02 | signoff/cluny_ntx_lp.toml | ad97b83 (attempt 2) | SIGNOFF FAIL, 29 passed; failed: frozen (south pins moved), faults; 83.1 mW at tt against the goal of 90 | r29 | - |
 
 Release 1.2 is revision 0x02 with two mends, laid out afresh by release 1.0's
@@ -97,11 +97,12 @@ signed off. Release 2.0 is open and not signed off (run r29, at 9ee39e9).
 
 Release 1.2:
 * `make signoff` and the release run of release 1.2 have not run. Run r33's
-  layout routed cleanly and stopped in its first ECO round: an antenna diode
-  from the route stage abuts a tie cell inside the tie cell's padding, and
-  the ECO's placement check failed (DPL-0033). The ECO now places such
-  diodes again, and its first round, restarted, passed the check; its
-  routing had not finished. Its route stage's extraction
+  layout routed cleanly. Its first ECO round failed its placement check
+  (DPL-0033) on an antenna diode inside a tie cell's padding, which the ECO
+  now places again (51fa9b2). Restarted, both rounds passed, and the ECO
+  stage's extraction check then stopped on 23 scan-enable pins of the mask
+  read-back capture registers, 0.01 to 0.03 ns over the 0.75 ns slew limit
+  at ss (setup +0.287 ns, hold +0.020 ns). Its route stage's extraction
   check read +0.285 ns setup at ss and +0.021 ns hold at ff, and detailed
   routing and antenna repair ended with 0 violations.
 * The read budget is not yet measured on a final layout. On r33's routed
