@@ -102,13 +102,14 @@ Release 1.2:
   now places again (51fa9b2). Restarted, both rounds passed, and the ECO
   stage's extraction check then stopped on 23 scan-enable pins of the mask
   read-back capture registers, 0.01 to 0.03 ns over the 0.75 ns slew limit
-  at ss (setup +0.287 ns, hold +0.020 ns). Its route stage's extraction
-  check read +0.285 ns setup at ss and +0.021 ns hold at ff, and detailed
-  routing and antenna repair ended with 0 violations.
+  at ss (setup +0.287 ns, hold +0.020 ns; r33, flow at 51fa9b2). Its route
+  stage's extraction check read +0.285 ns setup at ss and +0.021 ns hold at
+  ff, and detailed routing and antenna repair ended with 0 violations (r33,
+  243194e).
 * The read budget is not yet measured on a final layout. On r33's routed
-  database every read port meets it, the worst by +0.324 ns (delay_bank
-  dout1), and the mask banks' read-back ports, which missed it by 0.934 and
-  1.456 ns on release 1.2's first placement (1416ea0), keep 1.761 and 1.857
+  database (243194e) every read port meets it, the worst by +0.324 ns
+  (delay_bank dout1), and the mask banks' read-back ports, which missed it by 0.934 and
+  1.456 ns on release 1.2's first placement (r33, 1416ea0), keep 1.761 and 1.857
   ns since each has its own capture register (10b8c74).
 * CI took 1,745 s on a clean clone of 243194e beside r33's layout (r34),
   over the requirements' aim of 20 minutes.
