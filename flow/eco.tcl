@@ -53,6 +53,65 @@ foreach inst [$block getInsts] {
 # margin, and both stopped with DRT-1231.
 global_route -start_incremental
 repair_design
+
+# FAR LOADS
+# repair_design here sizes drivers but buffers no routed net. In run r33 a
+# buf_16 drove the 32 scan-enable pins of the mask read-back capture
+# registers over about 420 um of wire, and 23 of them stayed 0.01 to
+# 0.03 ns over the slew limit through both rounds. Each net with a pin
+# still over the limit gets one buffer at the centre of its violating
+# pins; it takes every load of the net that lies nearer that centre than
+# the driver, so the long wire then carries a single pin.
+proc buffer_far_loads {block reports round} {
+  set report $reports/slew_far_$round.rpt
+  report_check_types -max_slew -violators > $report
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { error "$report: no pin $name" }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    dict lappend nets [$net getName] $iterm
+  }
+  close $file
+  set count 0
+  dict for {name iterms} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "slew net $name has no driving cell" }
+    set xs 0
+    set ys 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      incr xs $x
+      incr ys $y
+    }
+    set cx [expr {$xs / [llength $iterms]}]
+    set cy [expr {$ys / [llength $iterms]}]
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+      -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
+      -buffer_name eco${round}_far_slew_$count -net_name eco${round}_far_slew_$count
+    puts "ECO: net $name, [llength $iterms] pins over the slew limit,\
+      [llength $loads] loads buffered at ([expr {$cx / $dbu}], [expr {$cy / $dbu}])"
+    incr count
+  }
+  puts "ECO: $count nets buffered at their far loads"
+}
+buffer_far_loads $block $reports $round
+
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.0
 

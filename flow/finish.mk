@@ -17,7 +17,8 @@ $(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb flow/route.tcl flow/clock_tree_pr
 # EXTRACTION AND ECO
 # Two rounds of repair on extracted parasitics, each routing the touched nets
 # again. The first round's new nets are timed without parasitics, so the
-# second one repairs what their wires then show.
+# second one repairs what their wires then show. A database that fails the
+# last extraction's check is removed, so that no later stage starts from it.
 $(BUILD)/route/extracted/slow.spef: $(BUILD)/route/route.odb flow/extract.tcl constraints/func.sdc
 	BUILD=$(BUILD) DATABASE=$(BUILD)/route/route.odb OUT=$(BUILD)/route/extracted \
 	  $(OPENROAD) -log $(BUILD)/route/extract.log flow/extract.tcl
@@ -40,7 +41,7 @@ ifneq ($(ECO_SLEW),)
 	  $(OPENROAD) -log $(BUILD)/eco/eco_slew.log lp/eco_slew.tcl
 endif
 	BUILD=$(BUILD) DATABASE=$@ OUT=$(BUILD)/eco/extracted REQUIRE_CLEAN=1 \
-	  $(OPENROAD) -log $(BUILD)/eco/extract.log flow/extract.tcl
+	  $(OPENROAD) -log $(BUILD)/eco/extract.log flow/extract.tcl || { rm -f $@; exit 1; }
 
 # FILL, FINAL DATABASE AND GDS
 final: $(BUILD)/final/final.gds
