@@ -80,7 +80,7 @@ at a time. A request that reaches it before the previous handshake has ended
 is answered BUSY, and the length of the handshake in simulation is given in the
 cluny-ntx interface, section "Where requests meet". Back-to-back packets to this
 node are answered OK and BUSY in turn. A master that spaces its requests to
-this node by 16 ring cycles, as our testbench does, never sees BUSY. An answer
+this node by 16 ring cycles, as the project's testbench does, never sees BUSY. An answer
 of BUSY, TIMEOUT or RESET means that the request was not performed (TIMEOUT
 only around a core reset, when it may have been), so the master can send it
 again.

@@ -369,7 +369,7 @@ synchronizers and whose held command, address, data and answer are qualified by
 them. Those paths are bounded to one clk_core period with set_max_delay and have
 no hold check.
 
-We budget each macro's read data at about 3 ns after the falling edge (typical),
+Each macro's read data is budgeted at about 3 ns after the falling edge (typical),
 3.3 ns with the 10% derate, so a read has the 6.25 ns half cycle. Read data is
 registered at the next rising edge with at most a two-way select in front. The
 two mask banks' read-back ports face away from each other, so each has its
@@ -378,7 +378,7 @@ own capture register and the select follows them.
 The kit gives the macro a typical Liberty view only, and every timing figure of
 this block (slack, skew, the hand-off timing models) rests on that view with the
 10% derate. These figures are estimates. Note that the view's read arc is far
-shorter than our budget (0.38 ns from the falling edge to dout, derated, in
+shorter than the budget (0.38 ns from the falling edge to dout, derated, in
 r08's slowest read path), so sign-off slack on a read path does not show how
 much of the 3.3 ns budget it keeps. The view's delay and constraint tables
 also end at 0.04 ns input slew, while the SDC allows 0.75 ns at the macro

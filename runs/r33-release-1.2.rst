@@ -2,9 +2,9 @@ r33: release 1.2, two functional mends and the read budget in one layout pass
 ==============================================================================
 
 Release 1.1 had two functional faults and a timing budget that nothing
-checked. Both faults change the RTL, so we took revision 0x02 into rtl/,
-mended both there and laid the block out afresh by release 1.0's flow, with
-release 1.0's outline, macro places and pin shapes. The ECO of release 1.1
+checked. Both faults change the RTL, so revision 0x02 was taken into rtl/,
+both faults were mended there, and the block was laid out afresh by release
+1.0's flow, with release 1.0's outline, macro places and pin shapes. The ECO of release 1.1
 (eco/) and the low-power copy (lp/) patch release 1.0's sources and run at
 commit 9ee39e9.
 
