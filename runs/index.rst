@@ -158,6 +158,11 @@ r33     243194e     2          route           +0.285    0.000     +0.021    0  
 r33     51fa9b2     2          ECO             +0.287    0.000     +0.020    0         0           ECO restarted: 23 SCE pins
                                                                                                     0.01 to 0.03 ns over the
                                                                                                     slew limit, stopped
+r33     de60271     2          ECO             +0.287    0.000     +0.020    0         0           ECO buffers the far SCE pins;
+                                                                                                    stage check passed
+r33     2a6c106     2          sign-off        +0.289    0.000     +0.020    0         0 (deck)    SIGNOFF PASS, 30 checks; 45.5%;
+                                                                                                    read budget +0.323; flow at
+                                                                                                    12 threads
 r34     243194e     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,745 s
                                                                                                     beside r33's layout

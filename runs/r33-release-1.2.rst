@@ -178,8 +178,8 @@ die                         2825.78 x 1884.96   2826.24 x 1884.96   2825.78 x 18
 pins as released            -                   273 of 273          273 of 273
 ==========================  ==================  ==================  ==================
 
-Where it stopped
-----------------
+ECO stage
+---------
 
 The first ECO round found 2 slew violations, resized one cell, and then
 failed its placement check::
@@ -206,17 +206,82 @@ second round changed nothing. The ECO stage's extraction check then read::
 
 The 23 are the SCE pins of table_capture1[0] to [22], 0.76 to 0.78 ns
 against the 0.75 ns slew limit at ss: scan_enable's branch to the new
-capture registers beside mask_bank1's north edge, which neither ECO round
-repaired. The route stage's own antenna rounds also still set diodes without
-regard to the tie cells' padding. The stage's eco.odb, which the failed check
-leaves in place, was deleted so that no later make step reads it.
+capture registers beside mask_bank1's north edge. One buf_16 (load_slew12996)
+drove all 32 of those pins from about 420 um south of them, through 0.19 pF
+of wire, and the ECO rounds' repair_design, which sizes drivers but buffers
+no routed net, found the driver at its largest size and changed nothing.
+The stage's eco.odb, which the failed check left in place, was deleted by
+hand; flow/finish.mk now removes it itself (de60271).
 
-Not done
---------
+The ECO now gives each net with a pin still over the limit one buf_8 at the
+centre of its violating pins, taking the loads nearer that centre than the
+driver (de60271). Run again from the same routed database with 12 threads,
+the first round buffered that net (32 loads), placed the one diode again and
+routed 8 nets to 0 violations and 0 antenna violations; its extraction showed
+no electrical violation, the second round changed nothing, and the stage's
+check passed::
 
-The ECO, the final database, the views, the project's own checks on the
-final layout, ``make signoff`` with ``--record`` and the release run of
-release 1.2 have not run, so release 1.2 is not signed off, runs/signoff.csv
-still holds release 1.0's figures for cluny_ntx, and the read budget is not
-yet measured on a final layout. The layout picture in the README is still
-release 1.0's.
+    extracted, slow max: worst slack 0.287 ns, tns 0.000 ns
+    extracted, fast min: worst slack 0.020 ns, tns 0.000 ns
+    ECO stage leaves no violation
+
+The route stage's own antenna rounds still set diodes without regard to the
+tie cells' padding; the ECO places such diodes again.
+
+Final layout and sign-off
+-------------------------
+
+``make views THREADS=12`` then wrote the final database, GDS and hand-off
+views from that ECO database, and ``make -j4 signoff SIGNOFF_ARGS=--record
+THREADS=3`` ran the project's own checks and every signoff check on them, at
+2a6c106 (flow as at de60271, documents changed since). The own checks all
+passed: no 512x32 macro, the released netlist, four-state, the floorplan and
+scan chains on the final database (die 2825.8 x 1885.0 um, 45.5%, chains of
+997 998 998 997 998 998 998 440 flops), clock slew (worst 0.393 ns at ss on
+14,291 clock-tree pins), clock skew (0.465 ns at ss, 0.279 at tt, 0.193 at
+ff, against 0.5), the read budget, the views and the pin order (273 pins at
+their release 1.0 positions). The verdict::
+
+    SIGNOFF PASS cluny_ntx: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its figures, now in runs/signoff.csv: setup +0.289 ns at ss, hold +0.020 ns
+at ff (both modes), 59,739 synthesized cells, 114.7 mW at tt on the
+workload, wire 2,955 mm, 0 DRC violations (the kit's deck, 236 rules), LVS
+passed on 498,089 instances, IR drop 0.36% on VDD and 0.33% on VSS, port
+skew 0.180 ns on clk_core and 0.167 ns on clk_ring at ss, clock slew
+115.1 ps at tt on 7,424 pins. The whole ``make signoff`` took 71 minutes, the
+kit's DRC deck about 40 of them.
+
+Against release 1.0 (r17): setup +0.289 against +0.115 ns, hold +0.020
+against +0.023 ns, clock skew at ss 0.465 against 0.377 ns, power 114.7
+against 110.9 mW, cell area 603,410 against 596,267 um2 (the per-bank
+capture registers and the ECO's buffer among the additions).
+
+Read budget on the final layout (``make sram-read-budget``, final.odb with
+the views' slow SPEF, func mode at ss; the shift mode's worst is +19.073 ns
+at delay_bank dout1). Columns as in the table above:
+
+==================================  ===================================  ==========  ==========  ==========
+read port                           capture register                     slack (ns)  arc (ns)    budget (ns)
+==================================  ===================================  ==========  ==========  ==========
+u_carrier/u_delay/delay_bank dout1  u_carrier/u_delay/out_data[17]       3.239       0.384       0.323
+u_carrier/u_mask/mask_bank0 dout0   u_carrier/u_mask/table_capture0[31]  4.667       0.393       1.760
+u_carrier/u_mask/mask_bank0 dout1   u_carrier/u_mask/capture0[25]        4.421       0.384       1.505
+u_carrier/u_mask/mask_bank1 dout0   u_carrier/u_mask/table_capture1[20]  4.753       0.402       1.855
+u_carrier/u_mask/mask_bank1 dout1   u_carrier/u_mask/capture1[28]        4.503       0.387       1.590
+u_engine/coef_bank0 dout0           u_engine/rw_coefficient[11]          4.879       0.398       1.977
+u_engine/coef_bank0 dout1           u_engine/read_coefficient[23]        4.654       0.385       1.739
+u_engine/coef_bank1 dout0           u_engine/rw_coefficient[28]          4.633       0.424       1.757
+u_engine/coef_bank1 dout1           u_engine/read_coefficient[47]        4.778       0.382       1.860
+u_engine/coef_bank2 dout0           u_engine/rw_coefficient[67]          4.760       0.393       1.853
+u_engine/coef_bank2 dout1           u_engine/read_coefficient[52]        4.631       0.391       1.722
+u_engine/coef_bank3 dout0           u_engine/rw_coefficient[85]          4.786       0.379       1.865
+u_engine/coef_bank3 dout1           u_engine/read_coefficient[76]        4.608       0.385       1.693
+u_window/tail_bank0 dout1           u_window/tail_hold[2]                3.887       0.383       0.970
+u_window/tail_bank1 dout1           u_window/tail_hold[35]               3.780       0.397       0.877
+==================================  ===================================  ==========  ==========  ==========
+
+Every read port meets the 3.3 ns budget, the worst by 0.323 ns at
+delay_bank's dout1. ``make picture`` drew doc/layout.png from this GDS and
+doc/floorplan.png from this run's placement.
+

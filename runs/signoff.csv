@@ -3,20 +3,20 @@ cluny_ntx,bench_carrier_latency_over_depth,7
 cluny_ntx,bench_carriers_per_cycle,2
 cluny_ntx,bench_sample_latency,7
 cluny_ntx,bench_samples_per_cycle,4
-cluny_ntx,cell_area_um2,596267
+cluny_ntx,cell_area_um2,603410
 cluny_ntx,core_area_um2,5.22728e+06
 cluny_ntx,die_area_um2,5.32648e+06
 cluny_ntx,die_aspect_ratio,1.49912
-cluny_ntx,excepted_endpoints,3136
+cluny_ntx,excepted_endpoints,3222
 cluny_ntx,exceptions,16
-cluny_ntx,hold_slack_ns,0.023147
+cluny_ntx,hold_slack_ns,0.01996
 cluny_ntx,max_delays_ns,12.5
 cluny_ntx,period_ns,12.5
-cluny_ntx,power_mw,110.85
-cluny_ntx,setup_slack_ns,0.114973
-cluny_ntx,synth_cells,59735
-cluny_ntx,timed_endpoints,42889
-cluny_ntx,wire_length_um,2.91249e+06
+cluny_ntx,power_mw,114.736
+cluny_ntx,setup_slack_ns,0.288713
+cluny_ntx,synth_cells,59739
+cluny_ntx,timed_endpoints,43078
+cluny_ntx,wire_length_um,2.95535e+06
 cluny_ntx_rev2,bench_carrier_latency_over_depth,7
 cluny_ntx_rev2,bench_carriers_per_cycle,2
 cluny_ntx_rev2,bench_sample_latency,7
