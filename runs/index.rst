@@ -163,9 +163,14 @@ r33     de60271     2          ECO             +0.287    0.000     +0.020    0  
 r33     2a6c106     2          sign-off        +0.289    0.000     +0.020    0         0 (deck)    SIGNOFF PASS, 30 checks; 45.5%;
                                                                                                     read budget +0.323; flow at
                                                                                                     12 threads
+r33     a07f9ab     2          release run     +0.289    0.000     +0.020    0         0 (deck)    SIGNOFF PASS with --release,
+                                                                                                    31 checks, nothing open
 r34     243194e     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,745 s
                                                                                                     beside r33's layout
+r35     a07f9ab     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 2,038 s
+                                                                                                    beside r33's release run
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,

@@ -285,3 +285,15 @@ Every read port meets the 3.3 ns budget, the worst by 0.323 ns at
 delay_bank's dout1. ``make picture`` drew doc/layout.png from this GDS and
 doc/floorplan.png from this run's placement.
 
+Release run
+-----------
+
+``signoff run signoff/cluny_ntx.toml --release`` from a07f9ab, the commit
+that records the sign-off's figures, judged the same build::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cluny_ntx: 31 passed; not applicable: frozen, rebuilt, levels
+
+Nothing was open. It took 71 minutes. Beside it, .ci/run passed on a clean
+clone of a07f9ab with an empty HOME in 2,038 s (r35), its placement at
++0.310 ns setup and +0.056 ns hold, equal to r34's.

@@ -51,7 +51,7 @@ macro arc is read outside its tables.
 | hand-off views (own checks) | pins, supplies, obstructions, arcs; pin order as planned and as released | passed, 273 pins at release 1.0's shapes | r33, 2a6c106 (make views-check, make pin-order-check) |
 | static IR drop | at most 3% per rail | 0.36% (6.5 mV) on VDD, 0.33% on VSS at 114.7 mW | r33, 2a6c106 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r33, 2a6c106 |
-| release | the release bars, nothing open | not yet run | - |
+| release | the release bars, nothing open | SIGNOFF PASS with the release bars, 31 checks, nothing open | r33 release run, a07f9ab |
 
 ## Releases
 
@@ -59,7 +59,7 @@ macro arc is read outside its tables.
 |---|---|---|---|---|---|---|
 | 1.0 | 0x01 | signoff/cluny_ntx.toml at 9ee39e9 | 70e6622 | SIGNOFF PASS, 29 checks, none failed or pending | r17 | bc29139, SIGNOFF PASS, 31 checks, nothing open |
 | 1.1 | 0x02 | signoff/cluny_ntx_rev2.toml | 9659bc3 | SIGNOFF PASS, 30 checks, none failed or pending | r22 | faa2700, SIGNOFF PASS, 32 checks, nothing open |
-| 1.2 | 0x02 | signoff/cluny_ntx.toml | 2a6c106 (flow at de60271) | SIGNOFF PASS, 30 checks, none failed or pending | r33 | not yet run |
+| 1.2 | 0x02 | signoff/cluny_ntx.toml | 2a6c106 (flow at de60271) | SIGNOFF PASS, 30 checks, none failed or pending | r33 | a07f9ab, SIGNOFF PASS, 31 checks, nothing open |
 | 2.0 (low-power) | 0x02 | signoff/cluny_ntx_lp.toml | ad97b83 (attempt 2) | SIGNOFF FAIL, 29 passed; failed: frozen (south pins moved), faults; 83.1 mW at tt against the goal of 90 | r29 | - |
 
 Release 1.2 is revision 0x02 with two mends, laid out afresh by release 1.0's
@@ -87,7 +87,7 @@ limits and the recorded figures.
 ## Closed and open
 
 Closed: releases 1.0 and 1.1 (at 9ee39e9), and release 1.2, signed off by
-run r33 (SIGNOFF PASS at 2a6c106). Nothing is pending for them
+run r33 (SIGNOFF PASS at 2a6c106, and its release run at a07f9ab). Nothing is pending for them
 (signoff/pending is empty). Release 2.0 is open and not signed off (run r29,
 at 9ee39e9).
 
@@ -102,8 +102,9 @@ Release 1.2:
 * The flow times reads with the macro arc derated to the budget (9.74),
   which overstates reads into heavy loads by up to about 1.4 ns; sign-off
   and `make sram-read-budget` use the SDC's 10%.
-* CI took 1,745 s on a clean clone of 243194e beside r33's layout (r34),
-  over the requirements' aim of 20 minutes.
+* CI took 2,038 s on a clean clone of a07f9ab beside r33's release run
+  (r35), and 1,745 s at 243194e beside its layout (r34), over the
+  requirements' aim of 20 minutes.
 * INFO[15:8] still reads 0x02, so software cannot tell release 1.2 from
   1.1. The two differ in the timing of the ring handshake and in STATUS
   during one cycle.
