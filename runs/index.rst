@@ -171,6 +171,9 @@ r34     243194e     2          placement       +0.310    0.000     +0.056    not
 r35     a07f9ab     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 2,038 s
                                                                                                     beside r33's release run
+r36     ec45acb     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 1,761 s
+                                                                                                    alone on the machine
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
@@ -181,4 +184,5 @@ r16-clean-run-with-route-touch-up.rst, r17-release-1.0.rst,
 r20-surviving-mutant-proofs.rst, r21-drt-1231-cause.rst,
 r22-release-1.1-clean-run.rst, r23-functional-eco-trials.rst,
 r27-clean-rebuild-of-1.0-and-1.1.rst, r28-power-measurement.rst,
-r29-low-power-implementation.rst, r33-release-1.2.rst.
+r29-low-power-implementation.rst, r33-release-1.2.rst (with its
+sign-off excerpt r33-signoff-excerpt.txt).

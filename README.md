@@ -100,11 +100,13 @@ Release 1.2:
   buffers a routed net whose far pins stay over the slew limit, which its
   repair_design does not do (de60271).
 * The flow times reads with the macro arc derated to the budget (9.74),
-  which overstates reads into heavy loads by up to about 1.4 ns; sign-off
-  and `make sram-read-budget` use the SDC's 10%.
-* CI took 2,038 s on a clean clone of a07f9ab beside r33's release run
-  (r35), and 1,745 s at 243194e beside its layout (r34), over the
-  requirements' aim of 20 minutes.
+  which overstates reads into heavy loads: at the tree stage, tail_bank1
+  dout1 into 20 fF read -0.042 ns in the flow and about +0.89 ns against the
+  budget (r33, 10b8c74). Sign-off and `make sram-read-budget` use the SDC's
+  10%.
+* CI took 1,761 s alone on a clean clone of ec45acb (r36), 2,038 s at
+  a07f9ab beside r33's release run (r35) and 1,745 s at 243194e beside its
+  layout (r34), over the requirements' aim of 20 minutes.
 * INFO[15:8] still reads 0x02, so software cannot tell release 1.2 from
   1.1. The two differ in the timing of the ring handshake and in STATUS
   during one cycle.
