@@ -215,7 +215,7 @@ Where requests meet
        its header reaches the node before the first handshake has ended, and is
        performed otherwise. Requests are performed in ring order, one at a time.
        In simulation the handshake ends 7 to 8 ring cycles after the first
-       header, or 8 to 9 after a table read, depending on the phase between the
+       header, or 7 to 9 after a table read, depending on the phase between the
        clocks (the later figure where their edges coincide). A packet of
        another node between them changes nothing.
    * - a request with an unknown command

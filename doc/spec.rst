@@ -148,7 +148,8 @@ overrun               a notch start lies fewer than M carriers after the        
                       previous start in the same frame (across the symbol          later notches unaffected
                       boundary too)
 late                  a notch's result is not in the result store when its        zero at both edges of that notch, nothing stalls,
-                      lower edge leaves the delay buffer                          later notches unaffected
+                      lower edge is inserted, one beat after it leaves the        later notches unaffected
+                      delay buffer
 refused               a configuration access while enabled or not idle            no change, answer status REFUSED
 ====================  ==========================================================  ====================================================
 

@@ -73,8 +73,13 @@ first request            before the mends  after (1416ea0)
 register read or write   6                 7
 table write              6                 7
 MASK or COEF read        7                 8
-coincident edges         7 to 8           8 to 9
+coincident edges         7 to 8            8 to 9
 =======================  ================  ================
+
+This sweep held the clocks at an exact ratio. With the phase between the
+clocks drifting through every offset, a request 7 ring cycles after a table
+read was performed at some phases, so the interface gives 7 to 9 ring cycles
+after a table read.
 
 The core-reset windows (TIMEOUT for a reset up to 11.25 ring cycles after
 the header, OK from 11.5, RESET within about 1.25 ring cycles of the header)
