@@ -174,6 +174,13 @@ r35     a07f9ab     2          placement       +0.310    0.000     +0.056    not
 r36     ec45acb     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
                                                                                                     HOME, passed (rc 0), 1,761 s
                                                                                                     alone on the machine
+r37     a38aab2     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 1,426 s
+                                                                                                    alone on the machine
+r38     cb6fb09     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), about
+                                                                                                    1,750 s alone; documents only
+                                                                                                    after a38aab2
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,
