@@ -148,15 +148,15 @@ overrun               a notch start lies fewer than M carriers after the        
                       previous start in the same frame (across the symbol          later notches unaffected
                       boundary too)
 late                  a notch's result is not in the result store when its        zero at both edges of that notch, nothing stalls,
-                      lower edge is inserted, one beat after it leaves the        later notches unaffected
-                      delay buffer
+                      lower edge is inserted, as the beat D + 2 beats later       later notches unaffected
+                      leaves the mask stage
 refused               a configuration access while enabled or not idle            no change, answer status REFUSED
 ====================  ==========================================================  ====================================================
 
 The overrun check compares carrier positions, so stalls never change it. The
 first notch of the first symbol of a frame has no predecessor. An overrun
-notch's result is its zero, stored when the notch starts. Every flag is sticky
-and is cleared by writing 1 to it.
+notch's result is its zero, which is in the result store from the third cycle
+after the notch starts. Every flag is sticky and is cleared by writing 1 to it.
 
 A notch whose depth rule holds is never late. Back-pressure only ever makes a
 result earlier relative to the stream, so a late result is seen only with the
