@@ -181,6 +181,10 @@ r38     cb6fb09     2          placement       +0.310    0.000     +0.056    not
                                                                                                     HOME, passed (rc 0), about
                                                                                                     1,750 s alone; documents only
                                                                                                     after a38aab2
+r39     f8adc82     2          placement       +0.310    0.000     +0.056    not run   not run     .ci/run on a clean clone, empty
+                                                                                                    HOME, passed (rc 0), 1,875 s
+                                                                                                    alone; documents only after
+                                                                                                    90b1679
 ======  ==========  =========  ==============  ========  ========  ========  ========  ==========  ===========================
 
 Records: r01-unit-count.rst, r02-first-placement.rst, r03-ci-placement.rst, r04-first-clock-tree.rst,

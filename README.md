@@ -104,8 +104,8 @@ Release 1.2:
   dout1 into 20 fF read -0.042 ns in the flow and about +0.89 ns against the
   budget (r33, 10b8c74). Sign-off and `make sram-read-budget` use the SDC's
   10%.
-* CI took about 1,750 s alone on a clean clone of cb6fb09 (r38), 1,426 s
-  at a38aab2 (r37), 1,761 s at ec45acb (r36), 2,038 s at
+* CI took 1,875 s alone on a clean clone of f8adc82 (r39), about 1,750 s
+  at cb6fb09 (r38), 1,426 s at a38aab2 (r37), 1,761 s at ec45acb (r36), 2,038 s at
   a07f9ab beside r33's release run (r35) and 1,745 s at 243194e beside its
   layout (r34), over the requirements' aim of 20 minutes.
 * INFO[15:8] still reads 0x02, so software cannot tell release 1.2 from
